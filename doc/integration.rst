@@ -52,16 +52,24 @@ A cluster that kept its queue across the slice's reset would receive more result
 room for. Credits returned while the slice is in reset are ignored.
 
 ``presetn`` resets only the APB slave and the register crossing. An access in progress is
-abandoned. The SRAM contents survive both resets, so software reloads only the mode table and
-any table it was changing when the core was reset.
+abandoned. ``LOOKUP_ENABLE`` in ``CONTROL`` (0x014) is cleared by ``rst_n`` and kept by
+``presetn``.
 
 Software
 --------
 
-Software writes both root arrays, and every word that a walk can reach, through the update
-port before the cluster sends lookups. To change a live table, it writes new nodes to free
-words, then the word that points at them, and sends a fence before it reuses the old words.
-The mode table resets to mode 1 (loose) for every interface.
+The slice leaves reset with ``upd_ready`` high and ``req_ready`` low. At bring-up, software
+writes both root arrays, and every word that a walk can reach, through the update port, sets
+the modes it needs (each interface resets to mode 1, loose) and then writes 1 to ``CONTROL``.
+``req_ready`` rises before the APB write completes. To change a live table, software writes
+new nodes to free words, then the word that points at them, and sends a fence before it
+reuses the old words.
+
+After a reset of the slice alone, the SRAM contents are kept but any table that was being
+changed may be half written. Software writes its modes again, finishes or rewrites that
+table through the update port, and only then writes 1 to ``CONTROL``. Until then the cluster
+sees ``req_ready`` low and holds its lookups. A write of 0 to ``CONTROL`` stops new lookups
+before the APB write completes, and lookups already accepted still return their results.
 
 Test
 ----
@@ -70,6 +78,9 @@ Full scan uses 16 chains. ``scan_en`` and ``scan_mode`` are 1 in shift mode, wit
 at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``. ASAP7's scan flip-flop
 has only an inverted output, so each chain inverts at every stage. The chain lengths and order
 are written by the scan stage of the flow (``build/base/place/scan_chains.txt``).
+
+The SRAM chip enables are held low while ``scan_en`` is high. Shifting leaves the SRAM
+contents intact, and capture sequences of several cycles can write and read the SRAMs.
 
 Power
 -----

@@ -46,7 +46,8 @@ Request port
 
 A request is transferred on a rising edge of ``clk`` where ``req_valid`` and ``req_ready``
 are both high. ``req_valid`` may be raised at any time and, once high, should stay high with
-``req_data`` stable until the transfer.
+``req_data`` stable until the transfer. ``req_ready`` is low while ``LOOKUP_ENABLE`` in
+``CONTROL`` is 0, which it is after every core reset.
 
 ==========  =============  ======================================================
 Bits        Field          Meaning
@@ -126,6 +127,7 @@ Address         Name          Access  Reset     Content
 0x008           STATUS        RO      0         bits 4:0 slots in use, bit 8 an update is held
 0x00C           REQ_REFUSED   RW      0         bits 15:0 refused requests, saturating
 0x010           UPD_REFUSED   RW      0         bits 15:0 refused updates, saturating
+0x014           CONTROL       RW      0         bit 0 ``LOOKUP_ENABLE``
 0x400 to 0x7FC  MODE[i]       RW      1         bits 1:0 mode of ingress interface ``i``
 ==============  ============  ======  ========  ================================================
 
@@ -133,6 +135,21 @@ Reading an unused bit returns 0. A write to ``REQ_REFUSED`` or ``UPD_REFUSED`` c
 counter, whatever the data. A refusal in the same cycle as the clearing write is counted after
 the clear. A write to ``ID``, ``CONFIG`` or ``STATUS`` has no effect and no
 error. The mode of interface ``i`` is at ``0x400 + 4*i``.
+
+``CONTROL`` is reset to 0 by the core reset and is not affected by ``presetn``. A write sets
+``LOOKUP_ENABLE`` from bit 0 of the data. Bits 31:1 are ignored, raise no error and read as 0.
+While ``LOOKUP_ENABLE`` is 0, ``req_ready`` is low and no request is transferred.
+``upd_ready`` does not depend on it, so tables can be written before lookups are enabled.
+``req_ready`` follows a write of ``CONTROL`` one ``clk`` cycle after the core has written the
+register, and before ``apb_pready`` rises for the access:
+
+* after a write of 1, ``req_ready`` rises on the first rising edge after the core's write if
+  the skid buffer has room, as it always has after a core reset. The first request can then be
+  transferred on the second edge;
+* after a write of 0, ``req_ready`` is low from the first rising edge after the core's write.
+  A request can still be transferred on that edge, and is not transferred on any later one.
+
+Lookups accepted before ``req_ready`` falls finish and return their results as usual.
 
 An access ends with ``apb_pslverr`` high, and has no effect, when
 
@@ -157,13 +174,21 @@ rising edge after ``rst_n`` falls until the second rising edge after it rises, a
 * requests in flight, including one just transferred, and a held update are dropped without
   results;
 * ``res_credit`` is ignored, and the credit count restarts at ``RESULT_CREDITS``;
-* the mode table returns to 1 and the counters to 0;
+* the mode table returns to 1, the counters to 0 and ``CONTROL`` to 0;
 * the SRAMs keep their contents;
 * an APB access that reaches the core ends with an error.
 
-In the first cycle after the core leaves reset, ``req_ready`` and ``upd_ready`` are high, and
-a transfer in that cycle is accepted. The cluster resets its result queue and tag pool with
-the slice.
+In the first cycle after the core leaves reset, ``upd_ready`` is high, and an update
+transferred in that cycle is accepted. ``req_ready`` stays low until ``LOOKUP_ENABLE`` is
+written 1, and then rises as given under Registers. The cluster resets its result queue and
+tag pool with the slice.
+
+The SRAMs keep their contents through the reset, so software restarts the slice as follows:
+
+1. write the modes that it had set before the reset;
+2. write, through the update port, every word of a table that it was changing when the reset
+   came;
+3. write 1 to ``CONTROL``.
 
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,8 +197,8 @@ APB reset (``presetn``)
 synchronized to ``clk``. It must stay low for at least three rising edges of ``pclk``, so that
 the APB side has cleared its request toggle before the core half leaves reset. A shorter pulse
 can leave the core half seeing a toggle and repeating the last access. An access in progress is abandoned; a mode write in it may or may
-not have been applied. The core, its mode table, its counters and its lookups are not
-affected. The first access after ``presetn`` rises is served as usual.
+not have been applied. The core, its mode table, its counters, ``CONTROL`` and its lookups
+are not affected. The first access after ``presetn`` rises is served as usual.
 
 Scan
 ----
@@ -181,3 +206,9 @@ Scan
 In functional mode ``scan_en`` and ``scan_mode`` are 0 and ``scan_out`` is of no meaning.
 In shift mode both are 1, ``clk`` and ``pclk`` run at 100 MHz, and each ``scan_out[k]``
 follows ``scan_in[k]`` through chain ``k``, inverted at each ASAP7 scan flip-flop.
+
+Every SRAM's chip enable is held low while ``scan_en`` is high, so shifting neither reads nor
+writes the SRAMs and their contents survive it. With ``scan_en`` low, a capture of several
+``clk`` cycles can write and read each SRAM through the request registers. The read data is
+unknown in the first capture cycle, because the SRAM was not enabled in the last shift
+cycle.

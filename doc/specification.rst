@@ -189,8 +189,11 @@ I4            each walker forms its root request (bank, row, lane) into its requ
               register
 ============  =================================================================
 
-The request port's ready is a register and one gate: it is high when the skid buffer will
-have room for the request in the input register and one more.
+The request port's ready is a register and one gate. The register is set when lookups are
+enabled (``LOOKUP_ENABLE`` in ``CONTROL``) and the skid buffer will have room for the request
+in the input register and one more. The enable enters the register's next state and not the
+gate at the port, because the port path had only 20.6 ps of slack at placement. Ready
+therefore follows the enable one cycle late.
 
 Trie step
 ~~~~~~~~~
@@ -315,6 +318,11 @@ qualify each read with a valid bit of their own, and ``ce_in`` is never high wit
 address. The macro has only a typical Liberty view, so it carries a 10% derate, and every
 timing and power figure that rests on it is an estimate.
 
+The wrapper ``sram_256x128`` drives ``ce_in`` with the chip enable ANDed with the inverse of
+``scan_en``. During shift the request and update registers hold arbitrary values, and without
+the AND they would write over the tables. The AND sits at the macro pin and is the only gate
+added to the cycle A path to the address and chip enable.
+
 Clocks and resets
 -----------------
 
@@ -350,15 +358,18 @@ its reset.
 A reset of the core (``rst_n``) resets the slice together with the cluster's result queue and
 tag pool. Requests in flight and a write held in the update port are dropped without
 results, the credit count restarts at the full queue depth, and credits returned during the
-reset are ignored. The SRAMs keep their contents and the mode table returns to mode 1, so
-software reloads any mode it had set and any table it was changing. ``req_ready`` and
-``upd_ready`` are their registers ANDed with the inverse of a copy of the internal reset, so
-no handshake completes on an edge where the core is in reset.
+reset are ignored. The SRAMs keep their contents, the mode table returns to mode 1 and
+``LOOKUP_ENABLE`` to 0. ``upd_ready`` is high in the first cycle after the reset, while
+``req_ready`` stays low until software has set ``LOOKUP_ENABLE``. In between, software
+reloads any mode it had set and repairs any table it was changing through the update port,
+which keeps lookups off a half-written trie. ``req_ready`` and ``upd_ready`` are their registers
+ANDed with the inverse of a copy of the internal reset, so no handshake completes on an edge
+where the core is in reset.
 
 A reset of the APB side (``presetn``) resets the APB slave and both halves of the crossing;
-the core half takes a synchronized copy. It leaves the core, its mode table and its counters
-as they are. While the core is in reset the core half still answers every access, with
-``apb_pslverr``.
+the core half takes a synchronized copy. It leaves the core, its mode table, its counters and
+``CONTROL`` as they are. While the core is in reset the core half still answers every access,
+with ``apb_pslverr``.
 
 Floorplan
 ---------
@@ -435,6 +446,11 @@ registers, so no chain crosses a clock. They are stitched by location after plac
 chain ends on a synchronizer's first stage. ASAP7's scan flip-flop has only an inverted
 output, so the chains invert. Shift mode sets ``scan_en`` and ``scan_mode`` to 1 and runs both
 clocks at 100 MHz.
+
+The SRAM chip enables are held low while ``scan_en`` is high, so the tables survive shift and
+the node decoders can be tested with known data. A capture of several ``clk`` cycles with
+``scan_en`` low can write and read each SRAM. The first capture cycle sees unknown read data,
+because the SRAM was disabled in the last shift cycle.
 
 Units
 -----
@@ -517,3 +533,19 @@ flag and the data stable until the core answers. The core half synchronizes the 
 ``sync_2ff``, performs the access in one cycle, holds ``cross_rdata`` and ``cross_error``
 stable and toggles ``cross_ack``, which the APB slave synchronizes before it raises
 ``apb_pready``. The data buses cross as qualified signals, stable while their toggle crosses.
+
+``CONTROL`` (0x014) holds ``LOOKUP_ENABLE`` in bit 0. It is reset by the core reset alone and
+written through the crossing like the other registers. Its output goes straight to the
+request intake's ready register, and ``req_ready`` follows a write one ``clk`` cycle after the
+core writes ``CONTROL``. After a clearing write, a request can still be transferred on the edge
+that follows the core's write and on no later one.
+
+A mode write applies to every request transferred after its access ends, and a request
+transferred before the access starts sees the old mode. The order is free for a request
+transferred during the access. The mode is read in I2 from the table as it stands after the
+transfer edge and travels with the request. A request therefore sees a write only if the
+entry was written on or before its transfer edge. The core writes the entry at the third or
+fourth ``clk`` edge after the APB slave registers the access (two synchronizer stages and the
+access cycle), which is more than one ``pclk`` cycle after the access starts. ``cross_ack``
+toggles on that same edge and takes two ``pclk`` edges to synchronize, and ``apb_pready``
+rises at least two ``pclk`` cycles after the entry is written.

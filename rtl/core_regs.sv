@@ -28,6 +28,8 @@ module core_regs
   input  logic               upd_refused,
   input  logic               default_pass,
 
+  output logic               lookup_enable,
+
   output logic               mode_write,
   output logic [7:0]         mode_write_index,
   output logic [1:0]         mode_write_value,
@@ -42,6 +44,7 @@ module core_regs
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
   localparam logic [11:0] ADDRESS_REQ_REFUSED = 12'h00C;
   localparam logic [11:0] ADDRESS_UPD_REFUSED = 12'h010;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h014;
 
   // request toggle
   logic request_synced;
@@ -71,6 +74,7 @@ module core_regs
   logic is_status;
   logic is_req_refused;
   logic is_upd_refused;
+  logic is_control;
   logic is_mode;
   logic mapped;
   logic mode_reserved;
@@ -81,8 +85,9 @@ module core_regs
   assign is_status = cross_address == ADDRESS_STATUS;
   assign is_req_refused = cross_address == ADDRESS_REQ_REFUSED;
   assign is_upd_refused = cross_address == ADDRESS_UPD_REFUSED;
+  assign is_control = cross_address == ADDRESS_CONTROL;
   assign is_mode = (cross_address[11:10] == 2'b01) & (cross_address[1:0] == 2'b00);
-  assign mapped = is_id | is_config | is_status | is_req_refused | is_upd_refused | is_mode;
+  assign mapped = is_id | is_config | is_status | is_req_refused | is_upd_refused | is_control | is_mode;
   assign mode_reserved = cross_write & is_mode & (cross_wdata[1:0] == 2'd3);
   assign error = rst | ~mapped | mode_reserved;
 
@@ -94,6 +99,29 @@ module core_regs
   assign mode_write_index = cross_address[9:2];
   assign mode_write_value = cross_wdata[1:0];
   assign mode_read_index = cross_address[9:2];
+
+  // lookup enable
+  // It is reset by the core reset alone, so that a restarted core refuses
+  // lookups until software has repaired its tables. presetn leaves it as it is.
+  logic control_write;
+  logic control_clk;
+
+  assign control_write = write_ok & is_control;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      lookup_enable <= 1'b0;
+    end else begin
+      lookup_enable <= cross_wdata[0];
+    end
+  end
 
   // refused counters
   // A refusal in the same cycle as a clearing write is counted after the
@@ -171,6 +199,9 @@ module core_regs
     end
     if (is_upd_refused) begin
       read_data[15:0] = upd_refused_count;
+    end
+    if (is_control) begin
+      read_data[0] = lookup_enable;
     end
     if (is_mode) begin
       read_data[1:0] = mode_read_value;

@@ -7,6 +7,7 @@ module node_bank
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         read,
   input  logic [7:0]   read_row,
@@ -25,6 +26,7 @@ module node_bank
 
   sram_256x128 u_sram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .chip_enable  (read | write),
     .write_enable (write),
     .address      (write ? write_row : read_row),

@@ -1,8 +1,9 @@
 // Request intake. The port loads the input register, which reads the mode of
 // its ingress interface and always moves on to the 2-entry skid buffer in the
 // next cycle. The head of the skid buffer takes the lowest free walk slot. The
-// ready register only opens when the buffer can take both the request in the
-// input register and one more, so a request is never lost.
+// ready register only opens while lookups are enabled and the buffer can take
+// both the request in the input register and one more, so a request is never
+// lost.
 module req_intake
   import teulon_pkg::*;
 #(
@@ -15,6 +16,8 @@ module req_intake
   input  logic               req_valid,
   output logic               req_ready,
   input  logic [155:0]       req_data,
+
+  input  logic               lookup_enable,
 
   output logic [7:0]         mode_index,
   input  logic [1:0]         mode_value,
@@ -133,11 +136,13 @@ module req_intake
 
   // Ready assumes a transfer whenever the port is ready, because req_valid
   // must not reach this register. At most one cycle of ready is given up.
+  // The lookup enable is folded in here and not at the port, which has no
+  // slack for another gate, so ready follows it one cycle late.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_register <= 1'b1;
+      ready_register <= 1'b0;
     end else begin
-      ready_register <= (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~req_ready);
+      ready_register <= lookup_enable & ((skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~req_ready));
     end
   end
 

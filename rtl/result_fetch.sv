@@ -236,6 +236,7 @@ module result_fetch
 
     sram_256x128 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .chip_enable  (write_grant[k] | read_source | read_destination),
       .write_enable (write_grant[k]),
       .address      (write_grant[k] ? write_row : read_row),

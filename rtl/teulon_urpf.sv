@@ -75,20 +75,22 @@ module teulon_urpf
   logic [N_SLOTS-1:0] alloc_slot;
   lookup_t            alloc_lookup;
   logic               req_refused;
+  logic               lookup_enable;
 
   req_intake #(.N_SLOTS(N_SLOTS)) u_req_intake (
-    .clk          (clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .req_valid    (req_valid),
-    .req_ready    (req_ready),
-    .req_data     (req_data),
-    .mode_index   (mode_index),
-    .mode_value   (mode_value),
-    .slot_busy    (slot_busy),
-    .alloc_slot   (alloc_slot),
-    .alloc_lookup (alloc_lookup),
-    .refused      (req_refused)
+    .clk           (clk),
+    .rst           (core_rst),
+    .scan_en       (scan_en),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .lookup_enable (lookup_enable),
+    .mode_index    (mode_index),
+    .mode_value    (mode_value),
+    .slot_busy     (slot_busy),
+    .alloc_slot    (alloc_slot),
+    .alloc_lookup  (alloc_lookup),
+    .refused       (req_refused)
   );
 
   // walk slots
@@ -184,6 +186,7 @@ module teulon_urpf
     node_bank u_node_bank (
       .clk          (clk),
       .rst          (core_rst),
+      .scan_en      (scan_en),
       .read         (bank_read[b]),
       .read_row     (bank_row[b]),
       .read_walker  (bank_walker[b]),
@@ -305,6 +308,7 @@ module teulon_urpf
     .req_refused      (req_refused),
     .upd_refused      (upd_refused),
     .default_pass     (default_pass),
+    .lookup_enable    (lookup_enable),
     .mode_write       (mode_write),
     .mode_write_index (mode_write_index),
     .mode_write_value (mode_write_value),

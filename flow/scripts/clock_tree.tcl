@@ -146,3 +146,45 @@ proc net_driver_arrivals {net corners} {
   }
   return $arrivals
 }
+
+# Clock inputs that the tree puts ahead of the flops' mean together with the
+# SRAMs: each walker's request gate, whose registers launch cycle A, and the
+# last stage of the core reset synchronizer, whose fanout reaches the SRAM
+# address and enable pins through the update grant.
+proc early_clock_inputs {} {
+  set inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match *_walker/u_request_gate/* $name] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend inputs [$inst findITerm CLK]
+    } elseif {[string match u_core_reset/u_sync/q* $name]} {
+      lappend inputs [$inst findITerm CLK]
+    }
+  }
+  return $inputs
+}
+
+# Flip-flop clock pins at or below a clock input, through clock gates and
+# buffers
+proc clock_sinks_below {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [list [sta_pin $iterm]]
+  }
+  set pins {}
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} continue
+      set master [[$sink getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        lappend queue [[[$sink getInst] findITerm Y] getNet]
+      } elseif {[[$sink getMTerm] getName] eq "CLK"} {
+        lappend pins [sta_pin $sink]
+      }
+    }
+  }
+  return $pins
+}

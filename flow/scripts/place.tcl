@@ -3,6 +3,7 @@
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(NUM_CORES)
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/clock_tree.tcl
 
 read_db $build/pdn/teulon_urpf.odb
 foreach lib $::env(SLOW_LIBS) {
@@ -21,6 +22,20 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # scan flops
 swap_scan_flops
+
+# planned clock offsets
+# The tree clocks the SRAMs, the walker request registers and the last core
+# reset stage about 60 ps ahead of the other flops. Placement sees the same
+# offsets as ideal latencies, so that cycles A and B are repaired against the
+# time the tree will give them and not against a zero-skew clock.
+set early_pins [get_pins -hierarchical */u_ram/clk]
+foreach iterm [early_clock_inputs] {
+  foreach pin [clock_sinks_below $iterm] {
+    lappend early_pins $pin
+  }
+}
+set_clock_latency -60 $early_pins
+puts "planned early clock pins: [llength $early_pins]"
 
 # global placement
 # The band holds about 15% cells, so a target density of 0.45 packs the logic
