@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 only the requirements and the plan. Each finding below is a failing case that they worked
 through the plan step by step, with its severity, the fix now in the specification (or the
 reason for none), and the bench run or flow run that covers it. Bench runs are named by their
-``+test=`` plusarg in ``design.json``.
+``+test=`` plusarg in ``design.json``. Findings S1 to S3 come from a second reading of the plan
+and the requirements, made once the RTL stood.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,29 @@ reason for none), and the bench run or flow run that covers it. Bench runs are n
      - The pipeline table is corrected and C and D stay apart.
      - timing of the response paths by ``flow/scripts/step_paths.tcl``: 302 ps of slack
        in cycle C at placement (``runs/place_cycle_b.rst``); routed timing is still open
+   * - S1
+     - During shift the request and update registers hold arbitrary values, so the SRAM
+       enables toggle and words are overwritten. Capture then reads unknown data, and neither
+       the node decoders nor the row muxes can be tested with known data.
+     - medium
+     - The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is high. The tables survive
+       shift, and a capture of several cycles can write and read each SRAM.
+     - SCAN_S1
+   * - S2
+     - Ingress 7 permits the default route and a table change is half done when ``rst_n``
+       pulses alone. Every mode returns to 1 and ``req_ready`` rose at once, so the restarted
+       cluster sent lookups through the half-changed trie and ingress 7 rejected valid sources.
+     - high
+     - ``LOOKUP_ENABLE`` in ``CONTROL`` (0x014), cleared by ``rst_n`` only, holds ``req_ready``
+       low. Software restores the modes and the table, then sets it.
+     - RESET_S2
+   * - S3
+     - The plan said that a mode write applies exactly to requests accepted after its access
+       ends. The core writes the table 20 to 30 cycles before ``apb_pready`` rises, so requests
+       accepted in between already see the new mode.
+     - low
+     - The rule now has two ends: a request transferred before the access starts sees the old
+       mode, one transferred after it ends the new mode, and the order is free in between. The
+       RTL already met both ends.
+     - MODE_S3
+

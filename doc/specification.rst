@@ -344,6 +344,15 @@ back, and the early edge covers most of the SRAM's input hold with few buffers. 
 shrinks with the insertion delay at the faster corners, where the pins must still be ahead of
 the mean, and hold is judged by timing at FF.
 
+Cycle A ends at the SRAM pins, so the early SRAM edge comes out of its time. Its launching
+registers are therefore clocked early as well: each walker's request gate hangs on a tap in
+the same 40 to 80 ps window, which cycle D (ending at those registers, with over 600 ps to
+spare at placement) pays for. The last stage of the core reset synchronizer also reaches the
+SRAM address and enable pins, through the update grant, but it drives ``req_ready`` and
+``upd_ready`` too, so it moves only as far as the port registers' 30 ps allow. Placement sees
+these offsets as ideal clock latencies of -60 ps, so that its repair works against the
+budgets that the tree will give.
+
 Port budgets count from the mean clock arrival at the registers, so the insertion delay is
 not charged to the port paths. Every register on a west or north port path must sit on a leaf
 within 30 ps of that mean at every corner.

@@ -37,28 +37,36 @@ foreach iterm $sram_pins {
 # clk and pclk trees
 # Dummy loads are off because, with two corners loaded, the builder finds no
 # master for its dummy inverter and stops (CTS-0118).
+# Leaf clusters of at most 12 sinks within 30 um cut the flops' spread at SS
+# from 93 to 78 ps on the same placement, against the default clusters.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 write_db $build/cts/teulon_urpf_tree.odb
 estimate_parasitics -placement
 
-# SRAM branch and leaf balance
+# SRAM branch, early registers and leaf balance
 # Each SRAM gets its own buffer beside its clock pin, fed from the ungated
 # tree net that puts the pin 40 to 80 ps ahead of the flops' mean at the slow
 # corner and ahead of it at the fast one. That early edge gives the read
-# cycle time back and covers most of the SRAM's input hold.
+# cycle time back and covers most of the SRAM's input hold. Cycle A, which
+# ends at the SRAM pins, would pay for it, so its launching registers (the
+# walker request gates and the last core reset stage) move to early taps in
+# the same window. Cycle D, which ends at them, has over 600 ps to spare.
+# The last reset stage also drives the ready ports, so it stays within the
+# port registers' 25 ps.
 # The builder balances the gated subtrees against the free ones only
-# coarsely (about 90 ps of skew at SS on this floorplan), and the skew between
-# neighbouring flops becomes hold on their scan links. So every clock gate or
-# free leaf buffer whose flops lie more than 25 ps from the mean is moved to
-# another ungated tree net, which also keeps port registers inside their
-# 30 ps. Taps (and branch buffer sizes) are ranked by estimate, and the best
-# eight are each tried and measured. A tap that is already the first choice
-# of another move costs 10 ps more, because a window of 15 ps sent up to 19
-# gates onto one net and slowed everything on it (skew rose to 106 ps). The
-# leaf moves are undone if, taken together, they widen the skew.
+# coarsely, and port registers must sit within 30 ps of the mean. So every
+# clock gate or free leaf buffer with a port register more than 25 ps from
+# the mean is moved to another ungated tree net. Taps (and branch buffer
+# sizes) are ranked by estimate, and the best eight are each tried and
+# measured. A tap that is already the first choice of another move costs
+# 20 ps more, and SRAM branches and early registers take no leaf net, because
+# three or four of them on one leaf net slowed it by up to 30 ps. The leaf
+# moves are undone if, taken together, they move a port register further
+# from the mean.
 set corners {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -97,14 +105,28 @@ proc move_margins {moves corners} {
 
 # Room left inside the window of a move, in ps
 proc window_margin {kind corner offset} {
-  if {$kind ne "sram"} {
+  if {$kind eq "leaf"} {
     return [expr {$::leaf_window - abs($offset)}]
+  } elseif {$kind eq "port"} {
+    return [expr {min($offset, $::leaf_window - $offset)}]
   } elseif {$corner eq "slow"} {
     return [expr {min($offset - 40, 80 - $offset)}]
   }
   return $offset
 }
 set leaf_window 25
+
+# Largest distance of a port register from the flops' mean, over the corners
+proc port_distance {} {
+  set mean [arrival_summary [flop_clock_pins]]
+  set distance 0.0
+  dict for {corner figures} [arrival_summary [port_register_clock_pins]] {
+    lassign $figures average least largest
+    set average [lindex [dict get $mean $corner] 0]
+    set distance [expr {max($distance, $average - $least, $largest - $average)}]
+  }
+  return $distance
+}
 
 proc flop_skew {} {
   lassign [dict get [arrival_summary [flop_clock_pins]] slow] average least largest
@@ -143,8 +165,10 @@ proc net_distance {net x y} {
 set net_points {}
 
 # SRAM branch buffers, first on the nearest tree net
+# A BUFx2 branch gave 158 ps of slew at the SRAM pin, so the branch starts at
+# BUFx4.
 set sizes {}
-foreach name {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+foreach name {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
   lappend sizes [[ord::get_db] findMaster $name]
 }
 set moves {}
@@ -178,8 +202,23 @@ foreach iterm $sram_pins {
 }
 global_connect
 
+# early registers, moved as a whole clock gate or as a single flop
+# The reset stage also drives req_ready and upd_ready, so it is a port
+# register and goes only as early as the port window allows.
+set early_ids {}
+foreach iterm [early_clock_inputs] {
+  lassign [$iterm getAvgXY] found x y
+  set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "early" : "port"}]
+  dict set moves $index [dict create kind $kind input $iterm x $x y $y \
+    observe [clock_sinks_below $iterm] sizes NULL original [$iterm getNet]]
+  dict set early_ids [$iterm getId] 1
+  incr index
+}
+set early_moves [dict size $early_ids]
+
 # Leaf groups, by the clock gate or leaf buffer whose input is on the
-# ungated tree
+# ungated tree. Only groups that hold port registers are moved, since a
+# wider search made the skew worse on an earlier tree.
 lassign [move_margins {} $corners] mean
 set groups {}
 set port_pins {}
@@ -219,8 +258,8 @@ dict for {id pins} $groups {
       set margin [expr {min($margin, $leaf_window - abs([dict get $arrivals $corner] - [dict get $mean $corner]))}]
     }
   }
-  if {$margin >= 0} continue
-  incr port_groups $ports
+  if {$margin >= 0 || !$ports || [dict exists $early_ids $id]} continue
+  incr port_groups
   set input [dict get $group_inputs $id]
   lassign [$input getAvgXY] found x y
 
@@ -246,8 +285,9 @@ dict for {id pins} $groups {
     original [$input getNet]]
   incr index
 }
-puts "clock moves: [llength $sram_pins] SRAM branches, [expr {$index - [llength $sram_pins]}] of [dict size $groups] leaf groups ($port_groups with port registers)"
+puts "clock moves: [llength $sram_pins] SRAM branches, $early_moves early registers, $port_groups of [dict size $groups] leaf groups"
 set skew_before [flop_skew]
+set port_before [port_distance]
 
 # Delay of each branch size, measured on the nearest tap, and from each leaf
 # group's input to its flops. A new tap is then estimated by its own
@@ -290,6 +330,7 @@ dict for {index move} $moves {
   foreach tap $taps {
     lassign $tap net arrivals
     if {[dict exists $move below] && [dict exists [dict get $move below] [$net getName]]} continue
+    if {[dict get $move kind] ne "leaf" && [string match *leaf* [$net getName]]} continue
     set length [expr {[net_distance $net [dict get $move x] [dict get $move y]] / double($dbu)}]
     set wire [expr {0.0193 * $length * (0.1716 * $length / 2 + 0.6)}]
     foreach master [dict get $move sizes] {
@@ -301,7 +342,7 @@ dict for {index move} $moves {
         set margin [expr {min($margin, [window_margin [dict get $move kind] $corner $offset])}]
       }
       set used [expr {[dict exists $tap_use [$net getName]] ? [dict get $tap_use [$net getName]] : 0}]
-      lappend ranked [list [expr {-$margin + 0.05 * $length + 10 * $used}] $net $master]
+      lappend ranked [list [expr {-$margin + 0.05 * $length + 20 * $used}] $net $master]
     }
   }
   set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
@@ -332,8 +373,10 @@ dict for {index move} $moves {
 # leaf moves kept or undone
 estimate_parasitics -placement
 set skew_after [flop_skew]
-puts [format "clk flop skew at SS: %.1f ps before the leaf moves, %.1f after" $skew_before $skew_after]
-if {$skew_after > $skew_before} {
+set port_after [port_distance]
+puts [format "clk flop skew at SS: %.1f ps before the moves, %.1f after" $skew_before $skew_after]
+puts [format "clk port registers from the mean: %.1f ps before the moves, %.1f after" $port_before $port_after]
+if {$port_after > $port_before} {
   dict for {index move} $moves {
     if {[dict get $move kind] eq "leaf"} {
       apply_move $move [dict get $move original] NULL
@@ -376,14 +419,15 @@ report_clock_skew
 report_corner_slack "before repair"
 
 # repair
-# Only hold is repaired here. The worst setup paths after the tree are the
-# SRAM address and enable inputs, which the early SRAM clock takes 40 to 80 ps
-# from, and a setup repair of that single endpoint ran for over 8 minutes
-# without finishing a pass. Sizing can't win back a clock offset, so setup
-# repair waits until these paths get their time back from the tree.
-# Hold repair is capped at 8% more cells, so a tree that went wrong can't
-# fill the band with delay cells. The cap ends the repair with an error
-# (RSZ-0060), which is caught so that the rest is written and reported.
+# Setup first, within ten passes, since a repair of a path that the clock
+# offsets had not yet paid for ran on for over 8 minutes. Hold repair is
+# capped at 8% more cells, so a tree that went wrong can't fill the band with
+# delay cells. The cap ends the repair with an error (RSZ-0060), which is
+# caught so that the rest is written and reported.
+if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 50 -max_passes 10 -skip_last_gasp} message]} {
+  puts "setup repair stopped: $message"
+}
+report_corner_slack "after setup repair"
 set cells_before [llength [$block getInsts]]
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 8} message]} {
   puts "hold repair stopped: $message"
@@ -395,6 +439,7 @@ check_placement -verbose
 
 # supplies
 global_connect
+write_db $build/cts/teulon_urpf.odb
 
 # reports
 estimate_parasitics -placement
@@ -402,6 +447,8 @@ report_design_area
 report_corner_slack "after the tree"
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $build/cts/teulon_urpf.odb
+# The database is written before the reports, and a failed report is
+# printed, so that a report can't cost the stage its result.
+if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators} message]} {
+  puts "check types report failed: $message"
+}

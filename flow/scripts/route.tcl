@@ -93,13 +93,14 @@ if {$overflow > 0} {
 }
 
 # repair on global-route parasitics
-# Setup is not repaired here. Its worst paths end on the SRAM address and
-# enable pins, whose clock the branch puts 40 to 80 ps ahead of the flops, and
-# sizing can't win that back (a repair of the one worst endpoint after the
-# tree ran for over 8 minutes without finishing a pass). Those paths need the
-# launching gates' leaves moved earlier, which is a clock change.
+# Setup repair is bounded to a few passes, because the clock offsets are meant
+# to have paid for cycles A and B already, and a miss that sizing can't close
+# needs a clock or placement change instead.
 global_route -start_incremental
 repair_design
+if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 5 -skip_last_gasp} message]} {
+  puts "setup repair stopped: $message"
+}
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
   puts "hold repair stopped: $message"
 }
