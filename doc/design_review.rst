@@ -125,7 +125,9 @@ and the requirements, made once the RTL stood.
      - medium
      - The SRAM wrapper holds ``ce_in`` low while ``scan_en`` is high. The tables survive
        shift, and a capture of several cycles can write and read each SRAM.
-     - SCAN_S1
+     - ``rewrite`` (``scan_en`` held high for 400 cycles of random requests and table writes,
+       then every lookup checked against the unchanged tables); the scan shift simulation,
+       which compares all 5,120 SRAM words before and after a full shift
    * - S2
      - Ingress 7 permits the default route and a table change is half done when ``rst_n``
        pulses alone. Every mode returns to 1 and ``req_ready`` rose at once, so the restarted
@@ -133,7 +135,10 @@ and the requirements, made once the RTL stood.
      - high
      - ``LOOKUP_ENABLE`` in ``CONTROL`` (0x014), cleared by ``rst_n`` only, holds ``req_ready``
        low. Software restores the modes and the table, then sets it.
-     - RESET_S2
+     - ``core_reset`` (both seeds: modes read back 1 and ``CONTROL`` 0 after the reset,
+       ``req_ready`` low every cycle until the write, then every default-route key of ingress
+       7 checked against the model); a monitor in every run holds ``req_ready`` low while
+       ``LOOKUP_ENABLE`` is 0
    * - S3
      - The plan said that a mode write applies exactly to requests accepted after its access
        ends. The core writes the table 20 to 30 cycles before ``apb_pready`` rises, so requests
@@ -142,5 +147,6 @@ and the requirements, made once the RTL stood.
      - The rule now has two ends: a request transferred before the access starts sees the old
        mode, one transferred after it ends the new mode, and the order is free in between. The
        RTL already met both ends.
-     - MODE_S3
+     - ``apb`` (ingress 7 switched between modes 1 and 2 while its default-route keys stream
+       in, each result judged by its transfer cycle against the start and end of the access)
 

@@ -77,10 +77,15 @@ Test
 Full scan uses 16 chains. ``scan_en`` and ``scan_mode`` are 1 in shift mode, with both clocks
 at 100 MHz. Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``. ASAP7's scan flip-flop
 has only an inverted output, so each chain inverts at every stage. The chain lengths and order
-are written by the scan stage of the flow (``build/base/place/scan_chains.txt``).
+are written by the flow: first at placement, then again along the clock leaves after the
+tree (``build/base/cts/scan_chains.txt``, the order in the final netlist).
 
 The SRAM chip enables are held low while ``scan_en`` is high. Shifting leaves the SRAM
-contents intact, and capture sequences of several cycles can write and read the SRAMs.
+contents intact, and capture sequences of several cycles can write and read the SRAMs. The
+capture cycles can also write words that software loaded, and every clock gate is open while
+``scan_en`` is high, so the registers, the mode table and ``CONTROL`` hold arbitrary values
+after a test. A scan test therefore ends with both resets, and software then loads the
+tables and modes again before it sets ``LOOKUP_ENABLE``.
 
 Power
 -----

@@ -110,8 +110,9 @@ APB port
 The APB slave follows APB3 on ``pclk``. Every access has at least one wait state, since it
 crosses to the core and back: ``apb_pready`` rises in a later cycle of the access phase,
 with ``apb_prdata`` and ``apb_pslverr``. A mode write ends only after the core has written
-the table, so it applies to every request that is transferred after its access ends. A
-request transferred before the access starts sees the old mode. For a request transferred
+the table, so it applies to every request that is transferred after its access ends (the
+``pclk`` edge with ``apb_pready`` high). A request transferred before the access starts (the
+first ``pclk`` edge with ``apb_psel`` high) sees the old mode. For a request transferred
 during the access the order is free.
 
 Registers
@@ -211,4 +212,6 @@ Every SRAM's chip enable is held low while ``scan_en`` is high, so shifting neit
 writes the SRAMs and their contents survive it. With ``scan_en`` low, a capture of several
 ``clk`` cycles can write and read each SRAM through the request registers. The read data is
 unknown in the first capture cycle, because the SRAM was not enabled in the last shift
-cycle.
+cycle. Capture cycles can write the SRAMs, and every clock gate is open while ``scan_en`` is
+high, so a scan test ends with both resets and a reload of the tables, the modes and
+``CONTROL``.

@@ -43,6 +43,26 @@ Seed    Before                            After
 
 The bench then runs 35.9 s of simulation against the 40 s allowed.
 
+Lookup enable and scan gating
+-----------------------------
+
+``CONTROL`` and the ``scan_en`` term in the SRAM chip enables brought new checks into the
+existing runs: ``req_ready`` held low after every core reset until ``LOOKUP_ENABLE`` is set,
+a core reset in the middle of a table change (``core_reset``), requests judged by their
+transfer cycle against a mode write (``apb``), and 400 cycles of random port traffic with
+``scan_en`` high followed by lookups against the unchanged tables (``rewrite``). The default
+draw again catches 29 of 30 and 20 of 20, with draw 15 as the only survivor, so the list
+below is unchanged. To keep room under the 40 s, the ``apb`` run now writes and reads every
+mode entry once with neighbours apart instead of twice, and the runs with core resets set
+the modes of the first 32 interfaces only, so that software's restart after each reset stays
+short. The runs add up to about 295,000 cycles against 319,000 before, and the bench ran
+35.6 s of simulation in the sign-off run, on a machine with a load average near 10.
+
+No mutant of the ``scan_en`` term that removes the gate was drawn. A scratch copy of the RTL
+without it fails the ``rewrite`` run. A copy whose ready register ignores ``LOOKUP_ENABLE``
+fails the ``core_reset`` run in the first cycle after the initial reset and again after each
+of its five core resets, the one during the table change included.
+
 Survivors that no port test can see
 -----------------------------------
 

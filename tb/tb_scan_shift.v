@@ -1,4 +1,5 @@
-// Scan shift through all 16 chains of a netlist at once
+// Scan shift through all 16 chains of a netlist at once, with every SRAM word
+// checked across the shift
 `timescale 1ns/1ps
 module tb_scan_shift;
 
@@ -30,6 +31,41 @@ module tb_scan_shift;
   integer      failed = 0;
   integer      start;
   reg          expected;
+  integer      sram_words = 0;
+  integer      sram_changed = 0;
+
+  // Known contents for every fakeram instance. Each word differs from its
+  // neighbours and from the same word of the other macros.
+  function [127:0] sram_pattern;
+    input integer macro;
+    input integer word;
+    reg [31:0] mixed;
+    begin
+      mixed = (macro * 256 + word + 1) * 32'h9E37_79B1;
+      sram_pattern = {mixed, ~mixed ^ 32'h5A5A_0F0F, mixed * 32'h85EB_CA77,
+                      macro[7:0], word[7:0], 16'hC3A5};
+    end
+  endfunction
+
+  task check_word;
+    input integer macro;
+    input [8*64-1:0] name;
+    input integer word;
+    input [127:0] value;
+    begin
+      sram_words = sram_words + 1;
+      if (value !== sram_pattern(macro, word)) begin
+        if (sram_changed < 3)
+          $display("SCAN SRAM %0s word %0d: %h, loaded %h", name, word, value,
+                   sram_pattern(macro, word));
+        sram_changed = sram_changed + 1;
+      end
+    end
+  endtask
+
+  // fill_srams, check_srams and SRAM_COUNT, written by scan_shift.sh from the
+  // netlist's fakeram instances
+  `include "srams.vh"
 
   // shift mode runs both clocks at 100 MHz
   always #5 clk = ~clk;
@@ -85,6 +121,7 @@ module tb_scan_shift;
       $display("SCAN FAIL: chains of %0d flops are longer than the history", longest);
       $finish;
     end
+    fill_srams;
   end
 
   // New scan data at each falling edge, recorded as the next rising edge
@@ -126,10 +163,19 @@ module tb_scan_shift;
         if (mismatches[chain] != 0 || compared[chain] < longest)
           failed = failed + 1;
       end
-      if (failed == 0)
-        $display("SCAN PASS: 16 chains shifted %0d cycles, longest %0d flops", shift_cycles, longest);
+      check_srams;
+      $display("SCAN SRAM: %0d macros, %0d words compared, %0d changed by the shift",
+               SRAM_COUNT, sram_words, sram_changed);
+      if (SRAM_COUNT != 20)
+        $display("SCAN FAIL: %0d fakeram instances in the netlist, expected 20", SRAM_COUNT);
+      else if (failed == 0 && sram_changed == 0 && sram_words == 256 * SRAM_COUNT)
+        $display("SCAN PASS: 16 chains shifted %0d cycles, longest %0d flops, SRAM words kept",
+                 shift_cycles, longest);
+      else if (failed == 0)
+        $display("SCAN FAIL: %0d SRAM words changed during the shift", sram_changed);
       else
-        $display("SCAN FAIL: %0d of 16 chains wrong", failed);
+        $display("SCAN FAIL: %0d of 16 chains wrong, %0d SRAM words changed", failed,
+                 sram_changed);
       $finish;
     end
   end

@@ -65,6 +65,7 @@ module tb_teulon_urpf;
   localparam logic [11:0] ADDR_STATUS      = 12'h008;
   localparam logic [11:0] ADDR_REQ_REFUSED = 12'h00C;
   localparam logic [11:0] ADDR_UPD_REFUSED = 12'h010;
+  localparam logic [11:0] ADDR_CONTROL     = 12'h014;
   localparam logic [11:0] ADDR_MODE        = 12'h400;
 
   // update ops
@@ -201,6 +202,28 @@ module tb_teulon_urpf;
   logic apb_sync_1;
   logic apb_sync_2;
   bit   apb_reset_done;
+
+  // lookup enable
+  // req_ready must stay low from a core reset, or from the end of a CONTROL write of 0,
+  // until a CONTROL write of 1 starts.
+  bit ready_held_low;
+  int first_ready_cycle;
+  int apb_select_cycle;
+  int apb_end_cycle;
+
+  // scan_en window, in which the ports carry random traffic and are not judged
+  bit scan_window;
+  bit apb_scan_window;
+  bit scan_out_seen;
+
+  // requests of a mode race, judged against the write windows afterwards
+  bit          tag_race [256];
+  bit          race_active;
+  int          race_interface;
+  int          race_sent [$];
+  logic [23:0] race_got [$];
+  logic [22:0] race_source [$];
+  logic [21:0] race_destination [$];
 
   int  cycle;
   bit  checking;
@@ -405,6 +428,8 @@ module tb_teulon_urpf;
     credit_owed = 0;
     update_previous = 1'b0;
     update_was_fence = 1'b0;
+    ready_held_low = 1'b1;
+    first_ready_cycle = -1;
     reset_count++;
   endfunction
 
@@ -421,6 +446,7 @@ module tb_teulon_urpf;
     tag_sent_cycle[tag] = cycle;
     sent_cycle_of[tag_sequence[tag] % SEQUENCE_SPAN] = cycle;
     tag_modes[tag] = mode_mask[ingress];
+    tag_race[tag] = race_active && int'(ingress) == race_interface;
     if (data[155:145] != 11'd0 && req_refused_model < 65535)
       req_refused_model++;
     if (tag_walker[tag])
@@ -499,6 +525,12 @@ module tb_teulon_urpf;
       fail($sformatf("tag %0d ingress %0d ipv6 %0d modes %b src %h dst %h: got verdict %0d adjacency %h, expected verdict %0d adjacency %h",
                      tag, tag_ingress[tag], tag_ipv6[tag], tag_modes[tag], tag_source[tag],
                      tag_destination[tag], data[23:21], data[20:0], expected[23:21], expected[20:0]));
+    if (tag_race[tag]) begin
+      race_sent.push_back(tag_sent_cycle[tag]);
+      race_got.push_back(data[23:0]);
+      race_source.push_back(source_candidate[tag][0]);
+      race_destination.push_back(destination_candidate[tag][0]);
+    end
     latency_of[tag_sequence[tag] % SEQUENCE_SPAN] = cycle - tag_sent_cycle[tag];
     tag_state[tag] = TAG_FREE;
     outstanding--;
@@ -517,8 +549,10 @@ module tb_teulon_urpf;
       finish_bench();
     end
     if (checking && core_in_reset) begin
-      // a transfer here is dropped, so the driver is released and the tag retired
-      if (req_valid && req_ready !== 1'b0) begin
+      // A transfer here is dropped, so the driver is released and the tag retired. The
+      // ports are not judged yet in a reset that ends a scan_en window, since in a
+      // netlist the reset synchronizers shifted too.
+      if (req_valid && req_ready !== 1'b0 && !scan_window) begin
         fail("request port ready while the core is in reset");
         if (tag_state[int'(req_data[144:137])] == TAG_PRESENTED) begin
           tag_state[int'(req_data[144:137])] = TAG_STALE;
@@ -526,11 +560,11 @@ module tb_teulon_urpf;
         end
         request_transfers++;
       end
-      if (upd_valid && upd_ready !== 1'b0) begin
+      if (upd_valid && upd_ready !== 1'b0 && !scan_window) begin
         fail("update port ready while the core is in reset");
         update_transfers++;
       end
-      if (res_valid !== 1'b0)
+      if (res_valid !== 1'b0 && !scan_window)
         fail($sformatf("res_valid at edge %0d of a core reset", was_in_reset ? cycle - reset_edge + 1 : 1));
       if (!was_in_reset) begin
         flush_for_reset();
@@ -543,6 +577,9 @@ module tb_teulon_urpf;
       credit_owed = 0;
       // credits toggle during the reset, but not into the first cycle after it
       res_credit <= #(period_ns * 0.2) (credit_in_reset && !sync_2) ? 1'($urandom_range(1)) : 1'b0;
+    end else if (checking && scan_window) begin
+      if (scan_out !== 16'd0)
+        scan_out_seen = 1'b1;
     end else if (checking) begin
       if (was_in_reset)
         first_edge_after_reset = cycle;
@@ -550,6 +587,10 @@ module tb_teulon_urpf;
       if ($isunknown({req_ready, upd_ready, res_valid}))
         fail($sformatf("unknown value on req_ready %b upd_ready %b res_valid %b",
                        req_ready, upd_ready, res_valid));
+      if (ready_held_low && req_ready === 1'b1)
+        fail("req_ready high while LOOKUP_ENABLE is 0");
+      if (first_ready_cycle < 0 && req_ready === 1'b1)
+        first_ready_cycle = cycle;
 
       // credits usable from the second cycle after their return
       credit_count += int'(credit_returned_2);
@@ -603,7 +644,8 @@ module tb_teulon_urpf;
   // APB monitor, one pass per pclk edge
   always @(posedge pclk) begin
     // read data and error are 0 outside the ready cycle once the APB reset has acted
-    if (apb_reset_done && apb_pready !== 1'b1 && (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
+    if (apb_reset_done && !apb_scan_window && apb_pready !== 1'b1 &&
+        (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
       fail($sformatf("apb_prdata %h and apb_pslverr %b outside the ready cycle", apb_prdata,
                      apb_pslverr));
     if (apb_sync_2 === 1'b0)
@@ -798,6 +840,10 @@ module tb_teulon_urpf;
     bit         mode_write = write && address[11:10] == 2'b01 && address[1:0] == 2'b00 &&
                              wdata[1:0] != 2'd3;
     logic [3:0] previous_mask = mode_mask[index];
+    bit         enable_write = write && address == ADDR_CONTROL && wdata[0];
+    bit         disable_write = write && address == ADDR_CONTROL && !wdata[0];
+    bit         was_held_low = ready_held_low;
+    int         resets = reset_count;
     rdata = 32'd0;
     error = 1'b0;
     abandoned = 1'b0;
@@ -812,14 +858,13 @@ module tb_teulon_urpf;
       @(posedge pclk);
       #(pclk_ns * 0.2);
     end
+    // the access starts as psel rises
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= wdata;
-
-    // setup phase, the access starts here
-    @(posedge pclk);
+    apb_select_cycle = cycle;
     if (mode_write) begin
       previous_mask = mode_mask[index];
       mode_mask[index] = mode_mask[index] | (4'b0001 << wdata[1:0]);
@@ -827,6 +872,13 @@ module tb_teulon_urpf;
       mode_write_value[index] = wdata[1:0];
       mode_write_reset[index] = 1'b0;
     end
+    if (enable_write) begin
+      ready_held_low = 1'b0;
+      first_ready_cycle = -1;
+    end
+
+    // setup phase
+    @(posedge pclk);
     #(pclk_ns * 0.2);
     apb_penable <= 1'b1;
 
@@ -844,6 +896,17 @@ module tb_teulon_urpf;
     end
 
     // the access ends at this edge, unless the APB reset abandoned it
+    apb_end_cycle = cycle;
+    if (enable_write && !abandoned && reset_count == resets) begin
+      // The skid buffer is empty whenever the port was held low, so req_ready must
+      // have risen before the access ended.
+      if (error)
+        ready_held_low = was_held_low;
+      else if (was_held_low && first_ready_cycle < 0)
+        fail("req_ready still low when the CONTROL write of 1 ended");
+    end
+    if (disable_write && !abandoned && !error)
+      ready_held_low = 1'b1;
     if (mode_write && !abandoned) begin
       mode_write_open[index] = 1'b0;
       if (mode_write_reset[index])
@@ -971,9 +1034,13 @@ module tb_teulon_urpf;
   endfunction
 
   // Writes every node and result word, then the modes that differ from 1. The two
-  // ports run in parallel because they are independent until lookups start.
-  task automatic load_tables(input string set);
+  // ports run in parallel because they are independent until lookups start. Runs
+  // with core resets take the set's modes for the first interfaces only, so that
+  // restoring them after each reset costs few APB writes.
+  task automatic load_tables(input string set, input int mode_interfaces = 256);
     read_set(set);
+    for (int i = mode_interfaces; i < 256; i++)
+      mode_file[i] = 4'd1;
     update_gap_watch = 1'b1;
     update_gap_started = 1'b0;
     update_gap_max = 0;
@@ -985,11 +1052,7 @@ module tb_teulon_urpf;
         for (int word = 0; word < 1024; word++)
           write_result(word, result_file[word]);
       end
-      begin
-        for (int i = 0; i < 256; i++)
-          if (mode_file[i] != 4'd1)
-            apb_write(ADDR_MODE + 12'(4 * i), {30'd0, mode_file[i][1:0]});
-      end
+      restore_modes();
     join
     wait_cycles(2);
     update_gap_watch = 1'b0;
@@ -998,6 +1061,21 @@ module tb_teulon_urpf;
     if (update_gap_min != 2 || update_gap_max != 2)
       fail($sformatf("table writes were accepted every %0d to %0d cycles, expected 2",
                      update_gap_min, update_gap_max));
+    apb_write(ADDR_CONTROL, 32'd1);
+  endtask
+
+  // Writes the modes of the loaded set that differ from the reset value.
+  task automatic restore_modes();
+    for (int i = 0; i < 256; i++)
+      if (mode_file[i] != 4'd1)
+        apb_write(ADDR_MODE + 12'(4 * i), {30'd0, mode_file[i][1:0]});
+  endtask
+
+  // Software's restart after a core reset: the modes again, then lookups on.
+  task automatic restore_after_core_reset();
+    apb_expect(ADDR_CONTROL, 32'd0, "CONTROL after a core reset");
+    restore_modes();
+    apb_write(ADDR_CONTROL, 32'd1);
   endtask
 
   // Interface whose mode in the loaded set is the given one, or -1.
@@ -1244,7 +1322,7 @@ module tb_teulon_urpf;
     int  cleared;
     bit  writer_done;
     int  passes;
-    load_tables("rewrite");
+    load_tables("rewrite", 32);
 
     // before
     stream(FILE_DIRECTED, 0, lookup_count[FILE_DIRECTED], 20);
@@ -1304,6 +1382,78 @@ module tb_teulon_urpf;
     // after the last fence, exactly the new results
     stream(FILE_AFTER, 0, lookup_count[FILE_AFTER], 0);
     drain(5000);
+
+    scan_enable_check(FILE_AFTER);
+  endtask
+
+  // Holds scan_en high for 400 cycles of random traffic on the request and update
+  // ports, resets both domains, and looks up one file against the tables as they
+  // were. The random updates are mostly writes aimed at the words that these
+  // lookups read, so a write that reaches an SRAM changes some result.
+  task automatic scan_enable_check(input int slot);
+    int           targets [$];
+    logic [255:0] record;
+    for (int i = 0; i < lookup_count[slot]; i++) begin
+      record = lookups[slot][i];
+      for (int side = 0; side < 2; side++) begin
+        void'(walk(side == 0 ? record[255:192] : record[191:128], record[127]));
+        for (int k = 0; k < walk_path_length; k++)
+          targets.push_back(256 * int'(walk_path[k][3:0]) + int'(walk_path[k][11:4]));
+        if (walk_result_valid)
+          targets.push_back(256 * (16 + int'(walk_result_word[1:0])) + int'(walk_result_word[9:2]));
+      end
+    end
+
+    wait_cycles(20);
+    scan_window = 1'b1;
+    apb_scan_window = 1'b1;
+    scan_out_seen = 1'b0;
+    scan_en = 1'b1;
+    for (int k = 0; k < 400; k++) begin
+      int target = targets[$urandom_range(targets.size() - 1)];
+      req_valid <= 1'($urandom_range(1));
+      req_data <= {$urandom, $urandom, $urandom, $urandom, $urandom};
+      upd_valid <= 1'($urandom_range(1));
+      upd_data <= {$urandom_range(3) == 0 ? 3'($urandom) : OP_WRITE, 5'(target / 256),
+                   8'(target % 256), $urandom, $urandom, $urandom, $urandom};
+      wait_cycles(1);
+    end
+    req_valid <= 1'b0;
+    upd_valid <= 1'b0;
+    wait_cycles(8);
+
+    // The ports are judged again once rst_n has been low for a few edges with scan_en
+    // low. presetn clears the APB read data, which the open clock gates loaded while
+    // scan_en was high.
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    fork
+      pulse_apb_reset();
+      begin
+        wait_cycles(5);
+        scan_window = 1'b0;
+        wait_cycles(3);
+      end
+    join
+    leave_clk_edge();
+    rst_n = 1'b1;
+    wait_core_out_of_reset();
+    apb_scan_window = 1'b0;
+
+    // In a netlist with scan chains the flip-flops shifted, and the first cycles after
+    // scan_en falls act as a capture, which may write the SRAMs. The tables are then
+    // written again, and only the shift itself is judged, by the scan shift test.
+    if (scan_out_seen) begin
+      $display("note: scan_out toggled, so the tables are written again after the shift");
+      for (int pointer = 0; pointer < 4096; pointer++)
+        write_node(pointer, node_image[pointer]);
+      for (int word = 0; word < 1024; word++)
+        write_result(word, result_image[word]);
+    end
+    restore_after_core_reset();
+    stream(slot, 0, lookup_count[slot], 0);
+    drain(5000);
+    $display("scan: %0d lookups after 400 cycles with scan_en high", lookup_count[slot]);
   endtask
 
   task automatic test_fence();
@@ -1523,9 +1673,9 @@ module tb_teulon_urpf;
   endtask
 
   task automatic test_core_reset();
-    int request_edge;
+    int request_tag;
     int update_edge;
-    load_tables("workload");
+    load_tables("workload", 32);
 
     // a refused request and update, so the counters are not 0
     send_request(lookups[FILE_IPV4][0], -1, 11'h001, 1'b0);
@@ -1535,7 +1685,8 @@ module tb_teulon_urpf;
       check_mode(i);
 
     // Reset with the result queue full, every slot busy and a fence held. Credits
-    // toggle during the reset and must be ignored.
+    // toggle during the reset and must be ignored. The stream's next request waits
+    // with req_valid high until lookups are enabled again.
     credit_release = 0;
     fork
       stream(FILE_IPV4, 0, 3 * n_slots + 3 * result_credits, 0);
@@ -1548,30 +1699,38 @@ module tb_teulon_urpf;
         wait_core_out_of_reset();
         credit_in_reset = 1'b0;
         credit_release = -1;
+        restore_after_core_reset();
       end
     join
     drain(5000);
     check_after_reset(FILE_IPV4, FILE_IPV6);
 
-    // a request and an update offered during the reset go in at the first edge after it
+    // An update offered during the reset goes in at the first edge after it. A
+    // request offered with it stays valid and goes in at the first edge with
+    // req_ready high, once lookups are enabled.
     fork
       pulse_core_reset(4);
       begin
         wait_cycles(4);
         send_record(lookups[FILE_IPV4][5]);
-        request_edge = last_tag;
+        request_tag = last_tag;
       end
       begin
         wait_cycles(4);
         send_update(OP_WRITE, 5'd3, 8'd0, node_file[3]);
       end
+      begin
+        wait (rst_n === 1'b0);
+        wait_core_out_of_reset();
+        restore_after_core_reset();
+      end
     join
     wait_cycles(1);
-    request_edge = tag_sent_cycle[request_edge];
     update_edge = update_cycle;
-    if (request_edge != first_edge_after_reset)
-      fail($sformatf("request offered during the reset went in at cycle %0d, first edge out of reset %0d",
-                     request_edge, first_edge_after_reset));
+    if (tag_sent_cycle[request_tag] != first_ready_cycle ||
+        tag_sent_cycle[request_tag] <= first_edge_after_reset)
+      fail($sformatf("request offered during the reset went in at cycle %0d, req_ready first high at %0d, first edge out of reset %0d",
+                     tag_sent_cycle[request_tag], first_ready_cycle, first_edge_after_reset));
     if (update_edge != first_edge_after_reset)
       fail($sformatf("update offered during the reset went in at cycle %0d, first edge out of reset %0d",
                      update_edge, first_edge_after_reset));
@@ -1583,6 +1742,8 @@ module tb_teulon_urpf;
       begin
         wait_cycles($urandom_range(120, 180));
         pulse_core_reset(2);
+        wait_core_out_of_reset();
+        restore_after_core_reset();
       end
     join
     drain(5000);
@@ -1597,11 +1758,72 @@ module tb_teulon_urpf;
     wait_cycles(10);
     pulse_core_reset(4);
     wait_core_out_of_reset();
+    restore_after_core_reset();
     for (int slot = FILE_IPV4; slot <= FILE_IPV6; slot++)
       for (int i = 0; i < lookup_count[slot]; i++)
         if (reads_row(lookups[slot][i], 128))
           send_record(lookups[slot][i]);
     drain(5000);
+
+    // Core reset alone during a table change, with ingress 7 permitting the default
+    // route. The change clears the root words of some keys that resolve to the default
+    // route. Software then restores the modes, rewrites the changed words and enables
+    // lookups, while a request from ingress 7 waits with req_valid high.
+    begin
+      logic [255:0] defaults [$];
+      int           changed [$];
+      logic [255:0] record;
+      int           pointer;
+      for (int slot = FILE_IPV4; slot <= FILE_IPV6; slot++)
+        for (int i = 0; i < lookup_count[slot]; i++) begin
+          record = lookups[slot][i];
+          if (record_source(record)[21] &&
+              verdict_of(2'd1, 1'b0, record_source(record), record_destination(record)) !=
+              verdict_of(2'd2, 1'b0, record_source(record), record_destination(record)))
+            defaults.push_back(record);
+        end
+      if (defaults.size() == 0) begin
+        fail("no workload record whose source resolves to the default route");
+        defaults.push_back(lookups[FILE_IPV4][0]);
+      end
+      foreach (defaults[k]) begin
+        bit known = 1'b0;
+        pointer = int'({defaults[k][127], defaults[k][255:246]});
+        foreach (changed[j])
+          if (changed[j] == pointer)
+            known = 1'b1;
+        if (changed.size() < 3 && !known)
+          changed.push_back(pointer);
+      end
+
+      apb_write(ADDR_MODE + 12'(4 * 7), 32'd2);
+      send_request(defaults[0], 7, 11'd0, 1'b0);
+      drain(2000);
+      foreach (changed[k])
+        write_node(changed[k], 128'd0);
+      pulse_core_reset(4);
+      wait_core_out_of_reset();
+
+      apb_expect(ADDR_MODE + 12'(4 * 7), 32'd1, "MODE[7] after a core reset");
+      for (int i = 0; i < 256; i += 51)
+        check_mode(i);
+      apb_expect(ADDR_CONTROL, 32'd0, "CONTROL after a core reset");
+      fork
+        send_request(defaults[0], 7, 11'd0, 1'b0);
+        begin
+          restore_modes();
+          apb_write(ADDR_MODE + 12'(4 * 7), 32'd2);
+          foreach (changed[k])
+            write_node(changed[k], node_file[changed[k]]);
+          apb_write(ADDR_CONTROL, 32'd1);
+        end
+      join
+      foreach (defaults[k])
+        send_request(defaults[k], 7, 11'd0, 1'b0);
+      drain(5000);
+      $display("core_reset: %0d lookups from ingress 7 with a default source after the reset",
+               defaults.size() + 1);
+    end
   endtask
 
   // Drops presetn at an odd time and holds it low over three pclk edges.
@@ -1621,7 +1843,7 @@ module tb_teulon_urpf;
     logic [31:0] rdata;
     bit          error;
     bit          abandoned;
-    load_tables("directed");
+    load_tables("directed", 32);
     send_request(lookups[FILE_DIRECTED][0], -1, 11'h400, 1'b0);
     drain(2000);
     target = interface_with_mode(2);
@@ -1662,6 +1884,7 @@ module tb_teulon_urpf;
         check_mode(interface_with_mode(0));
         check_mode(interface_with_mode(1));
         apb_expect(ADDR_REQ_REFUSED, 32'd1, "REQ_REFUSED after an APB reset");
+        apb_expect(ADDR_CONTROL, 32'd1, "CONTROL after an APB reset");
       end
     join
     drain(5000);
@@ -1682,6 +1905,7 @@ module tb_teulon_urpf;
       fail($sformatf("ID read across a core reset returned %h", rdata));
     apb_expect_error(1'b0, ADDR_ID, 32'd0, "ID read during a core reset");
     apb_expect_error(1'b1, ADDR_MODE + 12'(4 * target), 32'd2, "MODE write during a core reset");
+    apb_expect_error(1'b1, ADDR_CONTROL, 32'd1, "CONTROL write during a core reset");
     #(pclk_ns * 0.45);
     leave_clk_edge();
     rst_n = 1'b1;
@@ -1689,7 +1913,16 @@ module tb_teulon_urpf;
     apb_start_now = 1'b1;
     apb_expect(ADDR_ID, ID_VALUE, "ID read in the first pclk cycle after a core reset");
     check_mode(target);
+    restore_after_core_reset();
     check_after_reset(FILE_DIRECTED, FILE_DIRECTED);
+
+    // CONTROL keeps either value across an APB reset
+    apb_write(ADDR_CONTROL, 32'd0);
+    pulse_apb_reset();
+    apb_expect(ADDR_CONTROL, 32'd0, "CONTROL of 0 after an APB reset");
+    apb_write(ADDR_CONTROL, 32'd1);
+    pulse_apb_reset();
+    apb_expect(ADDR_CONTROL, 32'd1, "CONTROL of 1 after an APB reset");
 
     // APB reset alone after completed accesses. The last access is a read of a value that
     // is not the ID, or a counter clear followed by refusals, and the toggles of both
@@ -1759,8 +1992,17 @@ module tb_teulon_urpf;
     apb_expect(ADDR_STATUS, 32'd0, "STATUS");
     apb_expect(ADDR_REQ_REFUSED, 32'd0, "REQ_REFUSED");
     apb_expect(ADDR_UPD_REFUSED, 32'd0, "UPD_REFUSED");
+    apb_expect(ADDR_CONTROL, 32'd0, "CONTROL");
     for (int i = 0; i < 256; i++)
       apb_expect(ADDR_MODE + 12'(4 * i), 32'd1, $sformatf("MODE[%0d] at reset", i));
+
+    // CONTROL takes bit 0 alone, and req_ready stays low while it is 0
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    apb_expect(ADDR_CONTROL, 32'd0, "CONTROL after a write of FFFFFFFE");
+    apb_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    apb_expect(ADDR_CONTROL, 32'd1, "CONTROL after a write of FFFFFFFF");
+    apb_write(ADDR_CONTROL, 32'd0);
+    apb_expect(ADDR_CONTROL, 32'd0, "CONTROL after a write of 0");
 
     // read-only registers ignore writes
     apb_write(ADDR_ID, 32'hFFFF_FFFF);
@@ -1771,8 +2013,9 @@ module tb_teulon_urpf;
     apb_expect(ADDR_STATUS, 32'd0, "STATUS after a write");
 
     // errors
-    apb_expect_error(1'b0, 12'h014, 32'd0, "read of 0x014");
-    apb_expect_error(1'b1, 12'h014, 32'd0, "write of 0x014");
+    apb_expect_error(1'b0, 12'h018, 32'd0, "read of 0x018");
+    apb_expect_error(1'b1, 12'h018, 32'd0, "write of 0x018");
+    apb_expect_error(1'b1, 12'h016, 32'd1, "unaligned write of CONTROL");
     apb_expect_error(1'b0, 12'h3FC, 32'd0, "read of 0x3FC");
     apb_expect_error(1'b0, 12'h800, 32'd0, "read of 0x800");
     apb_expect_error(1'b0, 12'hFFC, 32'd0, "read of 0xFFC");
@@ -1785,19 +2028,14 @@ module tb_teulon_urpf;
     apb_expect(12'h404, 32'd1, "MODE[1] after refused writes");
     apb_expect(12'h7FC, 32'd1, "MODE[255] after refused writes");
 
-    // Every mode entry takes 0, 2 and 1, with neighbours apart in the first two passes.
-    // The table is back at its reset value for the loads below.
-    for (int pass = 0; pass < 3; pass++) begin
-      for (int i = 0; i < 256; i++) begin
-        value = pass == 2 ? 1 : ((i + pass) % 2 == 0 ? 0 : 2);
-        apb_write(ADDR_MODE + 12'(4 * i), 32'(value));
-      end
-      for (int i = 0; i < 256; i++) begin
-        value = pass == 2 ? 1 : ((i + pass) % 2 == 0 ? 0 : 2);
-        apb_expect(ADDR_MODE + 12'(4 * i), 32'(value),
-                   $sformatf("MODE[%0d] in pass %0d", i, pass));
-      end
-    end
+    // Every mode entry takes 0 or 2, neighbours apart, and is read back. The entries then
+    // go back to 1 for the loads below, which the reads at reset have already seen.
+    for (int i = 0; i < 256; i++)
+      apb_write(ADDR_MODE + 12'(4 * i), i % 2 == 0 ? 32'd0 : 32'd2);
+    for (int i = 0; i < 256; i++)
+      apb_expect(ADDR_MODE + 12'(4 * i), i % 2 == 0 ? 32'd0 : 32'd2, $sformatf("MODE[%0d]", i));
+    for (int i = 0; i < 256; i++)
+      apb_write(ADDR_MODE + 12'(4 * i), 32'd1);
 
     // mode read and write, unused bits read as 0
     for (int i = 0; i < 256; i += 17) begin
@@ -1874,6 +2112,102 @@ module tb_teulon_urpf;
     join
     drain(5000);
     $display("apb: %0d requests raced 12 mode writes on interface %0d", sent, target);
+
+    // Ingress 7 changes from forbidding the default route to permitting it and back,
+    // while keys that resolve to the default route stream in from it. Each result is
+    // judged by its transfer cycle: before psel rose it has the old mode's verdict,
+    // after the access ended the new one's, and in between either. A transfer on the
+    // edge that ends the access is counted as in between.
+    begin
+      int  defaults [$];
+      int  select_cycle [2];
+      int  end_cycle [2];
+      int  counts [5];
+      bit  done;
+      for (int i = 0; i < lookup_count[FILE_DIRECTED]; i++) begin
+        logic [255:0] record = lookups[FILE_DIRECTED][i];
+        if (verdict_of(2'd1, 1'b0, record_source(record), record_destination(record)) !=
+            verdict_of(2'd2, 1'b0, record_source(record), record_destination(record)))
+          defaults.push_back(i);
+      end
+      if (defaults.size() == 0) begin
+        fail("no directed record whose verdict depends on the default route");
+        defaults.push_back(0);
+      end
+      apb_write(ADDR_MODE + 12'(4 * 7), 32'd1);
+      race_interface = 7;
+      race_sent.delete();
+      race_got.delete();
+      race_source.delete();
+      race_destination.delete();
+      race_active = 1'b1;
+      done = 1'b0;
+      fork
+        begin
+          wait_cycles(150);
+          apb_write(ADDR_MODE + 12'(4 * 7), 32'd2);
+          select_cycle[0] = apb_select_cycle;
+          end_cycle[0] = apb_end_cycle;
+          wait_cycles(150);
+          apb_write(ADDR_MODE + 12'(4 * 7), 32'd1);
+          select_cycle[1] = apb_select_cycle;
+          end_cycle[1] = apb_end_cycle;
+          wait_cycles(150);
+          done = 1'b1;
+        end
+        for (int k = 0; !done; k++)
+          send_request(lookups[FILE_DIRECTED][defaults[k % defaults.size()]], 7, 11'd0, 1'b0);
+      join
+      drain(5000);
+      race_active = 1'b0;
+
+      for (int i = 0; i < 5; i++)
+        counts[i] = 0;
+      foreach (race_sent[n]) begin
+        int          sent_cycle = race_sent[n];
+        int          window;
+        logic [23:0] mode_1 = verdict_of(2'd1, 1'b0, race_source[n], race_destination[n]);
+        logic [23:0] mode_2 = verdict_of(2'd2, 1'b0, race_source[n], race_destination[n]);
+        if (sent_cycle < select_cycle[0])
+          window = 0;
+        else if (sent_cycle <= end_cycle[0] + 1)
+          window = 1;
+        else if (sent_cycle < select_cycle[1])
+          window = 2;
+        else if (sent_cycle <= end_cycle[1] + 1)
+          window = 3;
+        else
+          window = 4;
+        counts[window]++;
+        if ((window == 0 || window == 4) && race_got[n] != mode_1 ||
+            window == 2 && race_got[n] != mode_2 ||
+            (window == 1 || window == 3) && race_got[n] != mode_1 && race_got[n] != mode_2)
+          fail($sformatf("request on ingress 7 sent at cycle %0d got verdict %0d adjacency %h, mode writes at cycles %0d to %0d and %0d to %0d",
+                         sent_cycle, race_got[n][23:21], race_got[n][20:0], select_cycle[0],
+                         end_cycle[0], select_cycle[1], end_cycle[1]));
+      end
+      $display("apb: mode race on ingress 7, %0d before, %0d during, %0d between, %0d during, %0d after the writes",
+               counts[0], counts[1], counts[2], counts[3], counts[4]);
+      if (counts[0] == 0 || counts[1] + counts[3] == 0 || counts[2] == 0 || counts[4] == 0)
+        fail("mode race left a window without requests");
+    end
+
+    // Lookups off and on again in mid-traffic. No request goes in after the
+    // CONTROL write of 0 has ended, and the lookups already accepted finish.
+    fork
+      stream(FILE_DIRECTED, 0, 200, 0);
+      begin
+        wait_cycles(100);
+        apb_write(ADDR_CONTROL, 32'd0);
+        wait_cycles(200);
+        if (outstanding != 0 || presented != 1)
+          fail($sformatf("%0d lookups in flight and %0d waiting, 200 cycles after lookups were disabled",
+                         outstanding, presented));
+        apb_expect(ADDR_STATUS, 32'd0, "STATUS with lookups disabled");
+        apb_write(ADDR_CONTROL, 32'd1);
+      end
+    join
+    drain(5000);
 
     // STATUS while lookups are in slots
     credit_release = 0;
@@ -1955,6 +2289,15 @@ module tb_teulon_urpf;
     apb_sync_2 = 1'b1;
     apb_reset_done = 1'b0;
     apb_start_now = 1'b0;
+    ready_held_low = 1'b1;
+    first_ready_cycle = -1;
+    apb_select_cycle = 0;
+    apb_end_cycle = 0;
+    scan_window = 1'b0;
+    apb_scan_window = 1'b0;
+    scan_out_seen = 1'b0;
+    race_active = 1'b0;
+    race_interface = 0;
     fence_hold = 0;
     update_was_fence = 1'b0;
     update_gap_started = 1'b0;
@@ -1979,6 +2322,7 @@ module tb_teulon_urpf;
       mode_write_open[i] = 1'b0;
       mode_write_value[i] = 2'd1;
       mode_write_reset[i] = 1'b0;
+      tag_race[i] = 1'b0;
     end
     for (int i = 0; i < 4096; i++)
       node_image[i] = 'x;
