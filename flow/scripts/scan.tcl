@@ -134,6 +134,10 @@ proc restitch_scan_chains {old_file chain_file {count 15}} {
   for {set index 0} {$index < $count} {incr index} {
     set members [dict get $old $index]
     lappend heads [[[lindex $members 0] findITerm SI] getNet]
+    # The walk back from the port stops at the first net that has other
+    # loads besides the buffer on the way out. A repair buffer there also
+    # drives functional logic, and moving its input would move that logic
+    # onto the new chain's end.
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set tail ""
     while {$tail eq ""} {
@@ -149,10 +153,16 @@ proc restitch_scan_chains {old_file chain_file {count 15}} {
       }
       set input [$inst findITerm A]
       set net [$input getNet]
+      set loads 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
           set tail $input
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
         }
+      }
+      if {$loads > 1 || [llength [$net getBTerms]] > 0} {
+        set tail $input
       }
     }
     lappend tails $tail
