@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: cts route final views clock-report scan-shift
+.PHONY: cts route eco final views clock-report scan-shift
 
 # clock tree
 cts: $(FLOW_BUILD)/cts/teulon_urpf.odb
@@ -23,10 +23,17 @@ $(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/cts/teulon_urpf.odb flow/scri
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
 
+# timing repair on the routed database, with extracted parasitics
+eco: $(FLOW_BUILD)/eco/teulon_urpf.odb
+
+$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/route_eco.tcl flow/scripts/slack.tcl
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/eco.log flow/scripts/route_eco.tcl
+
 # final database and GDS
 final: $(FLOW_BUILD)/final/teulon_urpf.gds
 
-$(FLOW_BUILD)/final/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/final.tcl
+$(FLOW_BUILD)/final/teulon_urpf.odb: $(FLOW_BUILD)/eco/teulon_urpf.odb flow/scripts/final.tcl
 	mkdir -p $(@D) $(VIEWS)
 	$(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
 

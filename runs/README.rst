@@ -19,6 +19,14 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 7    e81a42f  8      tree          -175.7    -53,724   -24.6          -         -    36,664      cts_leaf_balance.rst
 8    e81a42f  8      global route  -263.3    -94,223   7.0            0         -    -           route_base.rst
 9    c973dd0  8      placement     -19.3     -22.6     -              -         -    35,623      README.rst
+10   1940974  8      synthesis     -         -         -              -         -    34,595      README.rst
+11   1940974  8      placement     20.7      0.0       -              -         -    35,667      cts_early_launch.rst
+12   1940974  8      tree          11.1      0.0       12.3           -         -    36,647      cts_early_launch.rst
+13   9f3c0dc  8      tree          13.8      0.0       9.1            -         -    36,653      cts_early_launch.rst
+14   9f3c0dc  8      tree moves    -76.6     -5,143    -              -         -    -           cts_early_launch.rst
+15   9f3c0dc  8      tree moves    -98.6     -21,276   -              -         -    -           cts_early_launch.rst
+16   9f3c0dc  8      global route  -34.1     -906.3    3.9            0         -    -           route_base.rst
+17   f4a4e86  8      tree          13.8      0.0       9.1            -         -    36,653      equiv_scan_tail.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -35,6 +43,14 @@ routing was stopped at 10% of its first iteration, since setup was far from met.
 Run 9 is the placement that CI made in a fresh clone at commit c973dd0, the first with run
 6's grid; the grid moved the result by a few picoseconds (``worst slack max -19.27``,
 ``tns max -22.55``).
+
+Run 10 is the synthesis of the RTL with ``CONTROL`` and the SRAM scan gating (54,885
+cells). Runs 11 to 16 build on it. Run 12's tree used the script of run 13 before the reset
+stage got the port window; its database was not written. Runs 14 and 15 tried two other
+searches for the clock taps on run 11's placement and were stopped after their clock moves,
+before repair (figures before repair). Run 16 is run 13's tree routed; its figures are after
+the repair at global route. Run 17 repeats run 13 with the scan restitch fixed, after the
+equivalence check had found three nets moved by it.
 
 Run 6 rebuilt only the power grid on run 5's placement, candidate by candidate, and judged
 each with the project's drop check.

@@ -67,3 +67,31 @@ cells added by repair                       5,398 hold          31 slew, 220 hol
 
 Not run: detailed routing to the end, the antenna check, fill, ``make final``, ``make views``
 and the sign-off timing and layout runs.
+
+Run 16: routing of the early-launch tree
+----------------------------------------
+
+Run 13's tree went to ``make route`` on 8 threads. Global routing again had no overflow, in
+1 minute 15 seconds, and setup at SS read -34.9 ps, TNS -850.3 ps, with hold -27.4 ps at SS
+and -29.1 ps at FF. The bounded setup repair reached +5.2 ps, but the hold repair that
+followed, and the incremental global route after it, left::
+
+    global route repair, slow corner: setup WNS -34.1 ps, TNS -906.3 ps, hold WNS 4.9 ps, TNS 0.0 ps
+    global route repair, fast corner: setup WNS 126.8 ps, TNS 0.0 ps, hold WNS 3.9 ps, TNS 0.0 ps
+
+Detailed routing then took 58 minutes for its first pass and ended it with 30,646
+violations, most of them on M2::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0      0   2497      0    521      0    133      0     17
+    Metal Spacing       37      0    891      0   2349      0    290      0    138
+    Short                0      1   2903    120    750     12    267     22    110
+    eolKeepOut           0      0  12801      0   1675      0    622      0     78
+    [INFO DRT-0267] cpu time = 07:26:35, elapsed time = 00:58:02, memory = 30596.91 (MB), peak = 33693.68 (MB)
+
+The second pass took 90 minutes and left 8,083, and the run was stopped there. Meanwhile the
+equivalence check showed that the tree database it started from carries three nets moved by
+a flow fault (``equiv_scan_tail.rst``), so this routing can't be signed off, and it ran on
+only for its convergence figures. Two things follow for the next routing: the hold repair at
+global route must keep the setup repair's result (it cost 39 ps here; the paths it lengthened
+were not analysed), and M2 is crowded enough to slow detailed routing.

@@ -77,11 +77,11 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each synchronized by two flip-flops in the domain it resets"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan_mode holds every internal reset inactive in shift mode"
+# unread input
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts an access on psel and ends it with pready; penable carries nothing it needs"
 
 [[crossing]]
 scheme = "synchroniser"

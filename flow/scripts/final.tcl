@@ -3,7 +3,7 @@
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(NUM_CORES)
 
-read_db $build/route/teulon_urpf.odb
+read_db $build/eco/teulon_urpf.odb
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }

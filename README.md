@@ -7,74 +7,86 @@ adjacencies from 4 result SRAMs, applies the loose reverse-path rules to the sou
 discard rule to the destination, and returns a 32-bit verdict. It is built flat in ASAP7 at
 1.0 GHz with about 50,000 standard cells and 20 `fakeram_256x128` macros.
 
-![Placement of run 5: SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict with its mode table (pink), intake (yellow) at the west edge](runs/place_run5.png)
+![Placement of run 11: SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict with its mode table (pink), intake (yellow) at the west edge](runs/place_run11.png)
 
-Placement of run 5, cells coloured by unit (made by `scripts/layout_picture.py` from the placed DEF).
+Placement of run 11, cells coloured by unit (made by `scripts/layout_picture.py` from the placed DEF).
 
 ## Targets and results
 
-Figures are from the runs in `runs/README.rst` (RTL of commit 028a7de; the bench and its
-tables of commit 1d25782 and later). Timing is at the slow corner (SS, 0.63 V, 100 C) with
-5% derates, 10% on the SRAMs and 30 ps of setup uncertainty. The design has been placed,
-given a clock tree and globally routed, but not detailed-routed, so no figure here rests on
-extracted parasitics.
+Figures are from the runs in `runs/README.rst`, on the RTL of commit 1940974 and the bench of
+commit 37a5752. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the
+SRAMs and 30 ps of setup uncertainty, and hold at FF. The design has been placed, given its
+clock trees and globally routed. No figure rests on extracted parasitics, since detailed
+routing has not yet finished on a correct netlist (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | -25.8 ps at placement (ideal clocks); -263.3 ps at global route after the tree (cycle A) | runs 5 and 8, `runs/route_base.rst` |
-| Hold at FF | WNS >= 0 | +7.0 ps at global route | run 8 |
-| West port budgets (650 ps outside) | slack >= 0 | 20.6 ps worst (req_ready) at placement | run 5 |
-| North port budgets (450 ps, 4 ns outside) | slack >= 0 | 140.7 ps worst (upd_ready) at placement | run 5 |
-| Static IR drop | 3% per rail | 1.88% VDD, 1.96% VSS at the worst point (own check, placed database, vectorless activity, estimate) | run 6, `runs/grid_static_drop.rst` |
-| Vt mix | SLVT <= 35% of cells | 17.5% at placement, 15.5% after the tree | runs 5 and 7, `scripts/vt_mix.py` |
-| Starting utilization | 46% | 45.94% (6,392 um2 cells, 28,090 um2 macros) | run 5, `scripts/check_floorplan.py` |
-| Outline | 1.4:1, long side west | core 231.44 x 324.27 um (1.401:1) | run 5 |
-| Macro channels | >= 12 um | 12.85 um | run 5 |
-| Size | about 50,000 cells | 53,532 synthesized, `N_SLOTS` = 8 | run 5, `runs/synth_slot_count.rst` |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | +20.7 ps at placement (planned clock offsets as ideal latencies); +13.8 ps after the tree; -34.1 ps at global route after repair | runs 11, 13 and 16 |
+| Hold at FF | WNS >= 0 | +9.1 ps after the tree, +3.9 ps at global route | runs 13 and 16 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 38.9 ps at SS, 40.9 ps at FF (update port registers, late) | run 13, `scripts/clock_report.tcl` |
+| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.4 to 65.3 ps at SS (2 of 20 below 40), 16.1 to 42.1 ps at FF | run 13, `runs/cts_early_launch.rst` |
+| Static IR drop | 3% per rail | 1.64% VDD, 2.17% VSS at the worst point (own check, tree database, vectorless activity, estimate) | run 13, `scripts/ir_tile.tcl` |
+| Vt mix | SLVT <= 35% of cells | 25.5% synthesized, 18.0% after the tree | runs 10 and 13, `scripts/vt_mix.py` |
+| Starting utilization | 46% | 45.94% (6,505 um2 cells, 28,090 um2 macros) | run 11, `scripts/check_floorplan.py` |
+| Outline | 1.4:1, long side west | core 231.82 x 324.81 um (1.401:1), die 236.14 x 329.13 um | run 11 |
+| Macro channels | >= 12 um | 12.92 um | run 11 |
+| Size | about 50,000 cells | 54,885 synthesized, `N_SLOTS` = 8 | run 10 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | bench `+test=workload` |
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
 | IPv6 pair latency | <= 66 cycles | 58 | bench `+test=latency` |
 | Trie step | <= 5 cycles | 4 | bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,951 flops, 85 on chain 15 | run 5 |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,952 flops, longest 392; SRAM contents kept through a full shift | runs 11 and 13, `scripts/scan_shift.sh` |
 
 ## Status
 
-The design is **not signed off**. No `signoff` run has covered the layout yet.
+The design is **not signed off**. No `signoff` run has covered a routed layout yet.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
   self-checking testbench with eleven runs. `signoff run --only lock,design,bench` passes,
-  as do coverage and mutants (survivors and their answers in `runs/mutants.rst`).
+  as do coverage (552 of 552 lines, 176 of 176 branches) and mutants (29 of 30, the survivor
+  and its answer in `runs/mutants.rst`).
+- The second reading of the plan (findings S1 to S3 in `doc/design_review.rst`): SRAM chip
+  enables held low during scan shift, `CONTROL.LOOKUP_ENABLE` holding `req_ready` low after a
+  core reset until software has restored the modes and tables, and the mode-write rule stated
+  at both ends of the APB access. Each has its bench check. Those of S1 and S2 were seen to
+  fail on scratch copies of the RTL without the fix.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan and placement.
-  `signoff run --early` on the placed database passes (lock, placement taps, constrained,
-  exceptions, sdc). Placement misses the clock by 25.8 ps at one endpoint, within 5% of the
-  period (`runs/place_cycle_b.rst`).
-- The project's own checks: floorplan and scan targets, Vt mix and the four-state reset
-  simulation in Icarus, which passes on the synthesized netlist. Each is seen to fail on a
-  bad input in `tests/cases/bad/`.
-- Every bench run also passes on the synthesized netlist from three random starts and from
-  all ones (`signoff run --only gatesim`, 11 of 12 items; the twelfth needs the final
-  netlist).
+  `signoff run --early` on the placed database of run 11 passes (lock, placement taps,
+  constrained, exceptions, sdc).
+- The clock tree: the walker request registers are clocked early with the SRAMs, which
+  closes cycle A after the tree (`runs/cts_early_launch.rst`). Global routing has no
+  overflow.
+- The project's own checks, each seen to fail on a bad input: floorplan and scan targets,
+  Vt mix, the four-state reset simulation, the scan shift simulation (which now also compares
+  every SRAM word before and after the shift, and fails on a netlist without the SRAM gating),
+  the clock report and the static drop on the densest 50 um tile. All but the clock report
+  pass on the tree database.
 - CI (`make ci`) passed in a fresh clone at commit c973dd0 with an empty HOME, in about 36
-  minutes, 27 of them in synthesis and timing-driven placement of the full design. That is
-  over the 20-minute aim, and the flow stops at placement to stay near it. Its placement,
-  the first with the present power grid, reads -19.3 ps WNS and -22.6 ps TNS (run 9).
+  minutes. That is over the 20-minute aim, because synthesis and timing-driven placement of
+  the full design take most of it.
 
 Open:
-- Timing after the clock tree. Global routing has no overflow, but setup misses by 263 ps in
-  cycle A: the SRAM clock pins are clocked early for cycle B, and the walker request
-  registers late, behind delay buffers of the tree builder. The next tree clocks the walker
-  request registers early instead, which cycle D (685 ps of slack) can pay for
-  (`runs/route_base.rst`).
-- The clock tree's own targets: 92.5 ps of skew at SS, SRAM pins partly outside 40 to 80 ps,
-  port registers up to 37.2 ps from the mean against 30 (`signoff/pending`).
-- Detailed routing, GDS and the hand-off views, then a whole `signoff` run with gate
-  simulation of the final netlist, equivalence, timing at every corner, IR drop, DRC and LVS.
-  The flow and `make signoff` (`scripts/signoff.sh`) are in place for it.
-- The scan shift simulation passes on the tree database's netlist and the static drop on the
-  placed database; both must be run again on the final layout.
-- The two functional ECOs.
+- A flow fault found by the equivalence check on the tree database: the scan restitch after
+  the tree moved three chain-end buffers that also drove logic onto new chain ends
+  (`runs/equiv_scan_tail.rst`). It is fixed in `flow/scripts/scan.tcl` and the tree was built
+  again (run 17), but the routing of run 16 was made from the faulty tree, so routing, the
+  final database, GDS, the hand-off views and a whole `signoff` run are still to come.
+- Detailed routing is slow on this design: run 16 took 58 minutes for its first pass (30,646
+  violations, most of them end-of-line keep-outs on M2) and 90 for its second (8,083 left),
+  and was stopped there, since its tree carried the fault above. A routing of run 17's tree
+  takes about three hours on 8 threads by that measure.
+- Port registers are up to 40.9 ps from the mean clock arrival against 30, and two SRAM clock
+  pins are 33 to 35 ps ahead against 40 (`signoff/pending`). Three different tap searches
+  were tried (`runs/cts_early_launch.rst`).
+- The `rtl` check of sign-off fails on the tree database's netlist, on register matching: 182
+  registers of the RTL have no partner after synthesis. `equiv` against the synthesized
+  netlist, `structure`, `crossings` and gate simulation pass on it (`runs/equiv_scan_tail.rst`).
+- The timing repair stage on the routed database (`flow/scripts/route_eco.tcl`, `make eco`)
+  is written but has not run.
+- RTL freeze is not declared yet, and the two functional ECOs have not started.
+- CI takes about 36 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
@@ -104,6 +116,12 @@ off.
 | `make ci` | the test command: model tests, own checks and their bad inputs, bench and mutants, the flow through placement, early sign-off |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/base/` |
+| `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
+| `make route` | global route with repair, detailed route and fill |
+| `make eco` | setup and hold repair on the routed database with extracted parasitics |
+| `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
+| `make signoff` | the whole flow to GDS, `signoff run` and the project's own checks on the final layout (hours) |
+| `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final database |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` is a scratch folder and may be a link to a cache. Every result is rebuilt from the
