@@ -27,6 +27,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 15   9f3c0dc  8      tree moves    -98.6     -21,276   -              -         -    -           cts_early_launch.rst
 16   9f3c0dc  8      global route  -34.1     -906.3    3.9            0         -    -           route_base.rst
 17   f4a4e86  8      tree          13.8      0.0       9.1            -         -    36,653      equiv_scan_tail.rst
+18   819f49c  8      global route  -32.9     -319.4    2.1            0         -    -           route_base.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -50,7 +51,8 @@ stage got the port window; its database was not written. Runs 14 and 15 tried tw
 searches for the clock taps on run 11's placement and were stopped after their clock moves,
 before repair (figures before repair). Run 16 is run 13's tree routed; its figures are after
 the repair at global route. Run 17 repeats run 13 with the scan restitch fixed, after the
-equivalence check had found three nets moved by it.
+equivalence check had found three nets moved by it. Run 18 routes run 17's tree; its detailed
+routing was stopped unfinished at the end of the working session.
 
 Run 6 rebuilt only the power grid on run 5's placement, candidate by candidate, and judged
 each with the project's drop check.

@@ -95,3 +95,12 @@ a flow fault (``equiv_scan_tail.rst``), so this routing can't be signed off, and
 only for its convergence figures. Two things follow for the next routing: the hold repair at
 global route must keep the setup repair's result (it cost 39 ps here; the paths it lengthened
 were not analysed), and M2 is crowded enough to slow detailed routing.
+
+Run 18 routed run 17's corrected tree with the same script. Global routing again had no
+overflow. The setup repair reached -1.5 ps, then the hold repair resized 533 cells, and after
+the incremental global route::
+
+    global route repair, slow corner: setup WNS -32.9 ps, TNS -319.4 ps, hold WNS 6.1 ps, TNS 0.0 ps
+    global route repair, fast corner: setup WNS 126.1 ps, TNS 0.0 ps, hold WNS 2.1 ps, TNS 0.0 ps
+
+Its detailed routing was stopped unfinished.

@@ -21,8 +21,8 @@ routing has not yet finished on a correct netlist (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | +20.7 ps at placement (planned clock offsets as ideal latencies); +13.8 ps after the tree; -34.1 ps at global route after repair | runs 11, 13 and 16 |
-| Hold at FF | WNS >= 0 | +9.1 ps after the tree, +3.9 ps at global route | runs 13 and 16 |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | +20.7 ps at placement (planned clock offsets as ideal latencies); +13.8 ps after the tree; -32.9 ps at global route after repair | runs 11, 17 and 18 |
+| Hold at FF | WNS >= 0 | +9.1 ps after the tree, +2.1 ps at global route | runs 17 and 18 |
 | Port registers, distance from the mean clock arrival | 30 ps at every corner | 38.9 ps at SS, 40.9 ps at FF (update port registers, late) | run 13, `scripts/clock_report.tcl` |
 | SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.4 to 65.3 ps at SS (2 of 20 below 40), 16.1 to 42.1 ps at FF | run 13, `runs/cts_early_launch.rst` |
 | Static IR drop | 3% per rail | 1.64% VDD, 2.17% VSS at the worst point (own check, tree database, vectorless activity, estimate) | run 13, `scripts/ir_tile.tcl` |
@@ -71,8 +71,9 @@ Open:
 - A flow fault found by the equivalence check on the tree database: the scan restitch after
   the tree moved three chain-end buffers that also drove logic onto new chain ends
   (`runs/equiv_scan_tail.rst`). It is fixed in `flow/scripts/scan.tcl` and the tree was built
-  again (run 17), but the routing of run 16 was made from the faulty tree, so routing, the
-  final database, GDS, the hand-off views and a whole `signoff` run are still to come.
+  again (run 17), but the routing of run 16 was made from the faulty tree. Run 18 routes the
+  corrected tree; its detailed routing did not finish, so the final database, GDS, the
+  hand-off views and a whole `signoff` run are still to come.
 - Detailed routing is slow on this design: run 16 took 58 minutes for its first pass (30,646
   violations, most of them end-of-line keep-outs on M2) and 90 for its second (8,083 left),
   and was stopped there, since its tree carried the fault above. A routing of run 17's tree
@@ -83,6 +84,8 @@ Open:
 - The `rtl` check of sign-off fails on the tree database's netlist, on register matching: 182
   registers of the RTL have no partner after synthesis. `equiv` against the synthesized
   netlist, `structure`, `crossings` and gate simulation pass on it (`runs/equiv_scan_tail.rst`).
+- At global route the hold repair undoes most of the setup repair (-1.5 ps after setup repair,
+  -32.9 ps after hold repair and the incremental route, run 18); not yet analysed.
 - The timing repair stage on the routed database (`flow/scripts/route_eco.tcl`, `make eco`)
   is written but has not run.
 - RTL freeze is not declared yet, and the two functional ECOs have not started.
