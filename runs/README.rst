@@ -54,6 +54,9 @@ the repair at global route. Run 17 repeats run 13 with the scan restitch fixed, 
 equivalence check had found three nets moved by it. Run 18 routes run 17's tree; its detailed
 routing was stopped unfinished at the end of the working session.
 
+Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
+gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).
+
 Run 6 rebuilt only the power grid on run 5's placement, candidate by candidate, and judged
 each with the project's drop check.
 

@@ -63,9 +63,10 @@ Closed:
   every SRAM word before and after the shift, and fails on a netlist without the SRAM gating),
   the clock report and the static drop on the densest 50 um tile. All but the clock report
   pass on the tree database.
-- CI (`make ci`) passed in a fresh clone at commit c973dd0 with an empty HOME, in about 36
-  minutes. That is over the 20-minute aim, because synthesis and timing-driven placement of
-  the full design take most of it.
+- CI (`make ci`) passed in a fresh clone at commit 819f49c with an empty HOME, in 37
+  minutes, and its placement repeated run 11 to the last digit (`worst slack max 20.68`,
+  `Design area 35667 um^2`). That is over the 20-minute aim, because synthesis and
+  timing-driven placement of the full design take 28 of the 37 minutes.
 
 Open:
 - A flow fault found by the equivalence check on the tree database: the scan restitch after
@@ -89,7 +90,7 @@ Open:
 - The timing repair stage on the routed database (`flow/scripts/route_eco.tcl`, `make eco`)
   is written but has not run.
 - RTL freeze is not declared yet, and the two functional ECOs have not started.
-- CI takes about 36 minutes against the 20-minute aim.
+- CI takes 37 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
