@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: cts route eco final views clock-report scan-shift
+.PHONY: cts route eco final views clock-report scan-shift step-paths
 
 # clock tree
 cts: $(FLOW_BUILD)/cts/teulon_urpf.odb
@@ -69,3 +69,7 @@ clock-report: $(FLOW_BUILD)/final/teulon_urpf.odb
 
 scan-shift: $(FLOW_BUILD)/final/teulon_urpf.odb
 	scripts/scan_shift.sh $(FLOW_BUILD)/final/teulon_urpf.v $(FLOW_BUILD)/cts/scan_chains.txt $(FLOW_BUILD)/scan_shift
+
+# worst setup path of each trie-step cycle and port group, routed and extracted
+step-paths: $(FLOW_BUILD)/final/teulon_urpf.odb
+	STAGE=final $(OPENROAD) -log $(FLOW_BUILD)/final/step_paths.log flow/scripts/step_paths.tcl

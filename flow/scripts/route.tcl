@@ -109,11 +109,24 @@ global_route -end_incremental -congestion_report_file $build/route/congestion_re
 
 estimate_parasitics -global_routing
 report_corner_slack "global route repair"
+
+# Hold repair and the rerouting of the cells it touched take back part of the
+# setup repair (runs 16 and 18: about 30 ps), so setup is repaired once more on
+# the new routes, again bounded. Setup repair leaves hold alone by default.
+global_route -start_incremental
+if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 5 -skip_last_gasp} message]} {
+  puts "second setup repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route/congestion_repair2.rpt
+
+estimate_parasitics -global_routing
+report_corner_slack "global route second repair"
+write_db $build/route/teulon_urpf_repaired.odb
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # detailed route
-detailed_route -output_drc $build/route/route_drc.rpt -output_maze $build/route/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/route/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $build/route/antennas.log
 
 # fill

@@ -8,9 +8,18 @@ read_db $build/$stage/teulon_urpf.odb
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
-read_sdc flow/constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Before the tree: ideal clocks and placement parasitics. On the routed
+# database (STAGE=final): propagated clocks and the SPEF that the repair stage
+# on the routed database extracted last.
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/func.sdc
+  read_spef $build/eco/[expr {[file exists $build/eco/teulon_urpf.spef] ? "teulon_urpf.spef" : "route.spef"}]
+} else {
+  read_sdc flow/constraints/func.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 proc worst {label from to} {
   set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
