@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 REV ?= base
 SIGNOFF_CONFIG := signoff/teulon_urpf.toml
 
-.PHONY: all test ci model cases bench mutants coverage early checks signoff clean
+.PHONY: all test ci model cases bench mutants coverage early checks signoff rtl-synth clean
 
 all: place
 
@@ -34,6 +34,14 @@ test: ci
 
 signoff:
 	scripts/signoff.sh
+
+# The rtl check on the synthesized netlist, read from the floorplan database,
+# which stands in for the rtl check of the final netlist (signoff/pending).
+rtl-synth: $(FLOW_BUILD)/floorplan/teulon_urpf.odb
+	mkdir -p build/floorplan/synth build/floorplan/final
+	ln -sfn ../../$(REV)/synth/teulon_urpf.v build/floorplan/synth/teulon_urpf.v
+	ln -sfn ../../$(REV)/floorplan/teulon_urpf.odb build/floorplan/final/teulon_urpf.odb
+	signoff run $(SIGNOFF_CONFIG) -D rev=floorplan --only lock,design,rtl --out build/signoff/rtl-synth -j $(NUM_CORES)
 
 clean:
 	rm -rf build/$(REV) build/signoff

@@ -28,6 +28,8 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 16   9f3c0dc  8      global route  -34.1     -906.3    3.9            0         -    -           route_base.rst
 17   f4a4e86  8      tree          13.8      0.0       9.1            -         -    36,653      equiv_scan_tail.rst
 18   819f49c  8      global route  -32.9     -319.4    2.1            0         -    -           route_base.rst
+19   2aa11e8  8      global route  -8.9      -9.6      2.7            0         -    -           route_base.rst
+20   (RTL)    8      placement     23.4      0.0       -              -         -    35,644      rtl_register_matching.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -53,6 +55,16 @@ before repair (figures before repair). Run 16 is run 13's tree routed; its figur
 the repair at global route. Run 17 repeats run 13 with the scan restitch fixed, after the
 equivalence check had found three nets moved by it. Run 18 routes run 17's tree; its detailed
 routing was stopped unfinished at the end of the working session.
+
+At the start of the next working session the build folder was empty, and synthesis,
+floorplan, grid, placement and the tree were made again from commit f374023: synthesis gave
+54,885 cells as in run 10, placement repeated run 11 to the last digit (``worst slack max
+20.68``, ``Design area 35667 um^2``, 19 min 47 s on 8 threads), and the tree repeated run 17
+(setup +13.8 ps, hold +18.4 ps at SS and +9.1 ps at FF, 5,118 hold cells, 19 min 37 s).
+Run 19 routes that tree with the second bounded setup repair at global route, on 10 threads.
+Run 20 is a placement, on 4 threads and in a scratch copy, of the RTL without merged
+registers that ``rtl_register_matching.rst`` describes; its RTL was not yet committed, so
+the commit column names none.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

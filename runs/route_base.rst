@@ -104,3 +104,31 @@ the incremental global route::
     global route repair, fast corner: setup WNS 126.1 ps, TNS 0.0 ps, hold WNS 2.1 ps, TNS 0.0 ps
 
 Its detailed routing was stopped unfinished.
+
+Run 19: routing of the rebuilt tree
+-----------------------------------
+
+The tree of run 17 was made again from an empty build folder and repeated run 17's figures.
+``make route`` ran on 10 threads with one change to the script (commit 2aa11e8): a second
+bounded setup repair on the routes that the hold repair and its incremental route left. Pin
+access took 2 minutes 47 seconds, and global routing again had no overflow (1,028,336 um;
+M2 at 21.0% of its derated resource). From the log::
+
+    global route, slow corner: setup WNS -38.8 ps, TNS -1168.6 ps, hold WNS -27.9 ps, TNS -852.7 ps
+    global route, fast corner: setup WNS 125.0 ps, TNS 0.0 ps, hold WNS -29.7 ps, TNS -1436.8 ps
+    [INFO RSZ-0038] Inserted 16 buffers in 14 nets.
+    [INFO RSZ-0051] Resized 339 instances: 7 up, 0 up match, 0 down, 332 VT
+    [INFO RSZ-0032] Inserted 540 hold buffers.
+    global route repair, slow corner: setup WNS -29.0 ps, TNS -351.6 ps, hold WNS 12.6 ps, TNS 0.0 ps
+    global route repair, fast corner: setup WNS 115.3 ps, TNS 0.0 ps, hold WNS 2.7 ps, TNS 0.0 ps
+    [INFO RSZ-0051] Resized 437 instances: 8 up, 0 up match, 0 down, 429 VT
+    global route second repair, slow corner: setup WNS -8.9 ps, TNS -9.6 ps, hold WNS 12.6 ps, TNS 0.0 ps
+    global route second repair, fast corner: setup WNS 125.6 ps, TNS 0.0 ps, hold WNS 2.7 ps, TNS 0.0 ps
+
+The second round took back 20 ps of the 22 that the hold repair and rerouting had cost, almost
+all by moving cells to SLVT, and left hold alone. The first pass of detailed routing took
+50 minutes on 10 threads (58 on 8 in run 16) and ended with 30,805 violations, at a peak of
+33.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 30805.
+    [INFO DRT-0267] cpu time = 07:58:19, elapsed time = 00:50:13, memory = 30646.23 (MB), peak = 33557.18 (MB)

@@ -31,6 +31,7 @@ own xcheck scripts/reset_xcheck.sh build/base/final/teulon_urpf.v "$log/xcheck"
 own scan_shift make -s scan-shift NUM_CORES="$NUM_CORES"
 own clock_report make -s clock-report NUM_CORES="$NUM_CORES"
 own ir_tile make -s ir-tile NUM_CORES="$NUM_CORES"
+own rtl_synth make -s rtl-synth NUM_CORES="$NUM_CORES"
 
 echo "own checks: $failed failed"
 [ "$verdict" -eq 0 ] && [ "$failed" -eq 0 ]
