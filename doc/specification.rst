@@ -506,8 +506,10 @@ in that cycle. This term is one named signal in ``req_xbar`` (16 banks) and ``re
 Node bank and response crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank registers the walker index, the context and a read-valid bit beside the SRAM
-address (cycle A). In cycle B it selects the root lane or decodes the bitmaps and registers
+The bank registers the walker index, the context, the decode masks and a read-valid bit
+beside the SRAM address (cycle A). Of the internal mask only the 15 distinct entries of the
+4-bit length that can be 1 are registered; every shorter length's entry equals one of them
+and is wired from it. In cycle B it selects the root lane or decodes the bitmaps and registers
 the result. In cycle C it adds the child pointer and drives ``rsp`` (a ``node_rsp_t``),
 which is valid for one cycle. A root read answers with the entry's child and result; a node
 read answers with the longest internal or leaf match (``has_result`` clear when none) and
@@ -542,6 +544,10 @@ flag and the data stable until the core answers. The core half synchronizes the 
 ``sync_2ff``, performs the access in one cycle, holds ``cross_rdata`` and ``cross_error``
 stable and toggles ``cross_ack``, which the APB slave synchronizes before it raises
 ``apb_pready``. The data buses cross as qualified signals, stable while their toggle crosses.
+Every register keeps its fields in bits 15:0, and only the ID register has an upper half, a
+constant. So the read data crosses as bits 15:0 and one flag, ``cross_rdata_id``, that the APB
+half expands to the ID register's upper half, and the write data crosses as bits 1:0, the only
+ones the core half reads.
 
 ``CONTROL`` (0x014) holds ``LOOKUP_ENABLE`` in bit 0. It is reset by the core reset alone and
 written through the crossing like the other registers. Its output goes straight to the

@@ -2,7 +2,9 @@
 // toggle of cross_request, and ends with apb_pready once the toggled
 // cross_ack has been synchronized. Address, write flag and data stay stable
 // until the answer is back.
-module apb_regs (
+module apb_regs
+  import teulon_pkg::*;
+(
   input  logic        pclk,
   input  logic        rst,
   input  logic        scan_en,
@@ -19,9 +21,10 @@ module apb_regs (
   output logic        cross_request,
   output logic [11:0] cross_address,
   output logic        cross_write,
-  output logic [31:0] cross_wdata,
+  output logic [1:0]  cross_wdata,
   input  logic        cross_ack,
-  input  logic [31:0] cross_rdata,
+  input  logic [15:0] cross_rdata,
+  input  logic        cross_rdata_id,
   input  logic        cross_error
 );
 
@@ -50,7 +53,7 @@ module apb_regs (
     end else begin
       cross_address <= apb_paddr;
       cross_write <= apb_pwrite;
-      cross_wdata <= apb_pwdata;
+      cross_wdata <= apb_pwdata[1:0];
     end
   end
 
@@ -80,6 +83,7 @@ module apb_regs (
   end
 
   // read data and error, held for the ready cycle only
+  // The upper half of the read data is the ID register's constant or zero.
   logic answer_clk;
 
   clock_gate u_answer_gate (
@@ -89,14 +93,21 @@ module apb_regs (
     .gated_clk   (answer_clk)
   );
 
+  logic [15:0] answer_data;
+  logic        answer_id;
+
   always_ff @(posedge answer_clk) begin
     if (rst | apb_pready) begin
-      apb_prdata <= '0;
+      answer_data <= '0;
+      answer_id <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_prdata <= cross_rdata;
+      answer_data <= cross_rdata;
+      answer_id <= cross_rdata_id;
       apb_pslverr <= cross_error;
     end
   end
+
+  assign apb_prdata = {answer_id ? BLOCK_ID[31:16] : 16'h0000, answer_data};
 
 endmodule

@@ -17,9 +17,10 @@ module core_regs
   input  logic               cross_request,
   input  logic [11:0]        cross_address,
   input  logic               cross_write,
-  input  logic [31:0]        cross_wdata,
+  input  logic [1:0]         cross_wdata,
   output logic               cross_ack,
-  output logic [31:0]        cross_rdata,
+  output logic [15:0]        cross_rdata,
+  output logic               cross_rdata_id,
   output logic               cross_error,
 
   input  logic [N_SLOTS-1:0] slot_busy,
@@ -36,8 +37,6 @@ module core_regs
   output logic [7:0]         mode_read_index,
   input  logic [1:0]         mode_read_value
 );
-
-  localparam logic [31:0] BLOCK_ID = 32'h5455_0001;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
@@ -171,8 +170,12 @@ module core_regs
   end
 
   // read mux
+  // Every register keeps its fields in bits 15:0. The upper half is only ever
+  // the ID register's constant, so one flag crosses for it instead of sixteen
+  // equal or constant bits, which synthesis would merge or drop.
   logic [4:0]  slots_in_use;
-  logic [31:0] read_data;
+  logic [15:0] read_data;
+  logic        read_id;
 
   always_comb begin
     slots_in_use = '0;
@@ -183,8 +186,9 @@ module core_regs
 
   always_comb begin
     read_data = '0;
+    read_id = is_id;
     if (is_id) begin
-      read_data = BLOCK_ID;
+      read_data = BLOCK_ID[15:0];
     end
     if (is_config) begin
       read_data[4:0] = 5'(N_SLOTS);
@@ -208,6 +212,7 @@ module core_regs
     end
     if (cross_write | error) begin
       read_data = '0;
+      read_id = 1'b0;
     end
   end
 
@@ -224,9 +229,11 @@ module core_regs
   always_ff @(posedge answer_clk) begin
     if (crossing_rst) begin
       cross_rdata <= '0;
+      cross_rdata_id <= 1'b0;
       cross_error <= 1'b0;
     end else begin
       cross_rdata <= read_data;
+      cross_rdata_id <= read_id;
       cross_error <= error;
     end
   end

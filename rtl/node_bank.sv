@@ -40,29 +40,26 @@ module node_bank
   // arrives. A 2-bit stride sits in bits[1:0]; for the internal bitmap it is
   // moved to the top of a 5-bit value, so that its /62 and /63 positions
   // follow the rule of lengths 0 and 1 of a 5-bit stride.
+  //
+  // Only distinct bits that can be 1 are registered. Entry i of prefix length
+  // L in the internal mask, i < value[4:5-L], equals entry (i + 1) * 2^(4-L) - 1
+  // of length 4, so the 15 entries of length 4 that can be 1 give the whole
+  // 31-bit mask by wiring, and the external mask's bit 31 is always 0. Equal
+  // or constant copies in registers would only be merged or dropped by
+  // synthesis, which leaves the netlist's registers without RTL partners.
   logic [4:0]  read_external_value;
   logic [4:0]  read_aligned_value;
-  logic [30:0] read_internal_below;
-  logic [31:0] read_external_below;
+  logic [14:0] read_length4_below;
+  logic [30:0] read_external_below;
 
   assign read_external_value = read_ctx.short_stride ? {3'b000, read_ctx.bits[1:0]} : read_ctx.bits;
   assign read_aligned_value = read_ctx.short_stride ? {read_ctx.bits[1:0], 3'b000} : read_ctx.bits;
 
   always_comb begin
-    read_internal_below[0] = 1'b0;
-    for (int i = 0; i < 2; i++) begin
-      read_internal_below[1 + i] = 1'(i) < read_aligned_value[4];
+    for (int i = 0; i < 15; i++) begin
+      read_length4_below[i] = 4'(i) < read_aligned_value[4:1];
     end
-    for (int i = 0; i < 4; i++) begin
-      read_internal_below[3 + i] = 2'(i) < read_aligned_value[4:3];
-    end
-    for (int i = 0; i < 8; i++) begin
-      read_internal_below[7 + i] = 3'(i) < read_aligned_value[4:2];
-    end
-    for (int i = 0; i < 16; i++) begin
-      read_internal_below[15 + i] = 4'(i) < read_aligned_value[4:1];
-    end
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 31; i++) begin
       read_external_below[i] = 5'(i) < read_external_value;
     end
   end
@@ -70,8 +67,9 @@ module node_bank
   logic        lookup_valid;
   logic [4:0]  lookup_walker;
   node_ctx_t   lookup_ctx;
+  logic [14:0] lookup_length4_below;
+  logic [30:0] lookup_external_below;
   logic [30:0] lookup_internal_below;
-  logic [31:0] lookup_external_below;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -84,8 +82,22 @@ module node_bank
   always_ff @(posedge clk) begin
     lookup_walker <= read_walker;
     lookup_ctx <= read_ctx;
-    lookup_internal_below <= read_internal_below;
+    lookup_length4_below <= read_length4_below;
     lookup_external_below <= read_external_below;
+  end
+
+  // The internal mask by prefix length: entry i of length L sits at
+  // 2^L - 1 + i, and the last entry of each length is 0.
+  always_comb begin
+    for (int length = 0; length < 5; length++) begin
+      for (int i = 0; i < (1 << length); i++) begin
+        if (i == (1 << length) - 1) begin
+          lookup_internal_below[(1 << length) - 1 + i] = 1'b0;
+        end else begin
+          lookup_internal_below[(1 << length) - 1 + i] = lookup_length4_below[((i + 1) << (4 - length)) - 1];
+        end
+      end
+    end
   end
 
   // cycle B, decode
@@ -98,7 +110,7 @@ module node_bank
     .word           (read_data),
     .ctx            (lookup_ctx),
     .internal_below (lookup_internal_below),
-    .external_below (lookup_external_below),
+    .external_below ({1'b0, lookup_external_below}),
     .has_child      (has_child),
     .child_base     (child_base),
     .child_offset   (child_offset),

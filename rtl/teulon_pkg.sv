@@ -31,6 +31,9 @@ package teulon_pkg;
   localparam logic [2:0] VERDICT_DST_MISS = 3'd5;
   localparam logic [2:0] VERDICT_REFUSED = 3'd6;
 
+  // ID register (0x000)
+  localparam logic [31:0] BLOCK_ID = 32'h5455_0001;
+
   // decode context sent with each node read
   typedef struct packed {
     logic       root;

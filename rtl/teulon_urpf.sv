@@ -262,9 +262,10 @@ module teulon_urpf
   logic        cross_request;
   logic [11:0] cross_address;
   logic        cross_write;
-  logic [31:0] cross_wdata;
+  logic [1:0]  cross_wdata;
   logic        cross_ack;
-  logic [31:0] cross_rdata;
+  logic [15:0] cross_rdata;
+  logic        cross_rdata_id;
   logic        cross_error;
 
   apb_regs u_apb_regs (
@@ -285,6 +286,7 @@ module teulon_urpf
     .cross_wdata   (cross_wdata),
     .cross_ack     (cross_ack),
     .cross_rdata   (cross_rdata),
+    .cross_rdata_id (cross_rdata_id),
     .cross_error   (cross_error)
   );
 
@@ -302,6 +304,7 @@ module teulon_urpf
     .cross_wdata      (cross_wdata),
     .cross_ack        (cross_ack),
     .cross_rdata      (cross_rdata),
+    .cross_rdata_id   (cross_rdata_id),
     .cross_error      (cross_error),
     .slot_busy        (slot_busy),
     .upd_held         (upd_held),

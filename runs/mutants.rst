@@ -63,6 +63,17 @@ without it fails the ``rewrite`` run. A copy whose ready register ignores ``LOOK
 fails the ``core_reset`` run in the first cycle after the initial reset and again after each
 of its five core resets, the one during the table change included.
 
+Registers without equal copies
+------------------------------
+
+The node banks' decode masks and the register crossing were changed so that no register has
+an equal or constant copy (``rtl_register_matching.rst``). On that RTL the default draw
+again catches 29 of 30 and 20 of 20 (1 other proved equivalent), with draw 15 (the
+``scan_mode`` term of the request synchronizer's reset) as the only survivor, in a run of
+``--only lock,design,bench,coverage,mutants`` on 4 threads that took 538 s for mutants.
+Coverage there is 558 of 558 lines and 178 of 178 branches, and the bench passed its 15
+items.
+
 Survivors that no port test can see
 -----------------------------------
 

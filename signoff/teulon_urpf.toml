@@ -90,7 +90,7 @@ reason = "request and acknowledge toggles of the register crossing"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cross_address", "u_apb_regs.cross_write", "u_apb_regs.cross_wdata", "u_core_regs.cross_rdata", "u_core_regs.cross_error"]
+from = ["u_apb_regs.cross_address", "u_apb_regs.cross_write", "u_apb_regs.cross_wdata", "u_core_regs.cross_rdata", "u_core_regs.cross_rdata_id", "u_core_regs.cross_error"]
 reason = "held stable from before the toggle is sent until the other side has answered"
 
 # The feed points follow the die, so the committed copy must equal the one

@@ -36,8 +36,15 @@ define_process_corner -ext_model_index 0 X
 extract_both $build/eco/route.spef
 report_corner_slack "detailed route"
 
-# A routed database that meets timing passes through unchanged.
+# A routed database that meets timing passes through unchanged, and so does
+# one whose repair is switched off (ECO_REPAIR=0), for a sign-off run of the
+# routing as it stands.
 set met 1
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  puts "route eco: repair switched off (ECO_REPAIR=0), the routed database passes through"
+  write_db $build/eco/teulon_urpf.odb
+  exit
+}
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
