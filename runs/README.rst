@@ -29,7 +29,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 17   f4a4e86  8      tree          13.8      0.0       9.1            -         -    36,653      equiv_scan_tail.rst
 18   819f49c  8      global route  -32.9     -319.4    2.1            0         -    -           route_base.rst
 19   2aa11e8  8      global route  -8.9      -9.6      2.7            0         -    -           route_base.rst
-20   RTL      8      placement     23.4      0.0       -              -         -    35,644      rtl_register_matching.rst
+20   815d647  8      placement     23.4      0.0       -              -         -    35,644      rtl_register_matching.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,

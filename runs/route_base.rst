@@ -132,3 +132,27 @@ all by moving cells to SLVT, and left hold alone. The first pass of detailed rou
 
     [INFO DRT-0199]   Number of violations = 30805.
     [INFO DRT-0267] cpu time = 07:58:19, elapsed time = 00:50:13, memory = 30646.23 (MB), peak = 33557.18 (MB)
+
+The next passes, from the log::
+
+    [INFO DRT-0199]   Number of violations = 7884.
+    [INFO DRT-0267] cpu time = 11:18:53, elapsed time = 01:11:08, memory = 31508.09 (MB), peak = 36481.04 (MB)
+    [INFO DRT-0199]   Number of violations = 6788.
+
+After the third pass (45 minutes) the violations were, by kind and layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0     94      0     78      0      3      0      2
+    EOL                  0    679      0    159      0     56      0      7      0      1      0
+    Metal Spacing        7    183      0    983      0     44      0     13      0      4      0
+
+The end-of-line keep-outs on M2 fell from 13,038 to 3,339 in the second pass, but M3 metal
+spacing stayed near 1,000 through all three, which points to a few crowded places rather
+than a general shortage: global routing put M2 at 21% and M3 at 40% of their derated
+resources. A count of standard-cell area in 10 um bins of the repaired database (a scratch
+script, not committed) found no bin above 73% and only 14 above 50%, so placement density is
+not the cause either. The router reports marker places only every fifth pass, and this run
+had not reached the fifth when the working session ended; the routing was stopped unfinished
+and wrote no database. The next routing writes the markers after every pass, so that the
+places of the M3 spacing faults (the macro pin edges in the 12.9 um channels are the first
+suspects, as each channel carries one SRAM's 270 pins on M4) are known after the first hour.

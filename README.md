@@ -14,15 +14,17 @@ Placement of run 11, cells coloured by unit (made by `scripts/layout_picture.py`
 ## Targets and results
 
 Figures are from the runs in `runs/README.rst`, on the RTL of commit 1940974 and the bench of
-commit 37a5752. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the
+commit 37a5752, except where a row names run 20, which placed the RTL of commit 815d647
+(the RTL freeze, see Status). The document's figures were written at commit 815d647 and its
+successors. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the
 SRAMs and 30 ps of setup uncertainty, and hold at FF. The design has been placed, given its
 clock trees and globally routed. No figure rests on extracted parasitics, since detailed
-routing has not yet finished on a correct netlist (see Status).
+routing has not yet finished (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | +20.7 ps at placement (planned clock offsets as ideal latencies); +13.8 ps after the tree; -32.9 ps at global route after repair | runs 11, 17 and 18 |
-| Hold at FF | WNS >= 0 | +9.1 ps after the tree, +2.1 ps at global route | runs 17 and 18 |
+| Core clock at SS | 1.0 GHz, WNS >= 0 | +20.7 ps at placement (planned clock offsets as ideal latencies), +23.4 ps on the frozen RTL; +13.8 ps after the tree; -8.9 ps (TNS -9.6 ps) at global route after two bounded setup repairs | runs 11, 20, 17 and 19 |
+| Hold at FF | WNS >= 0 | +9.1 ps after the tree, +2.7 ps at global route | runs 17 and 19 |
 | Port registers, distance from the mean clock arrival | 30 ps at every corner | 38.9 ps at SS, 40.9 ps at FF (update port registers, late) | run 13, `scripts/clock_report.tcl` |
 | SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.4 to 65.3 ps at SS (2 of 20 below 40), 16.1 to 42.1 ps at FF | run 13, `runs/cts_early_launch.rst` |
 | Static IR drop | 3% per rail | 1.64% VDD, 2.17% VSS at the worst point (own check, tree database, vectorless activity, estimate) | run 13, `scripts/ir_tile.tcl` |
@@ -30,7 +32,7 @@ routing has not yet finished on a correct netlist (see Status).
 | Starting utilization | 46% | 45.94% (6,505 um2 cells, 28,090 um2 macros) | run 11, `scripts/check_floorplan.py` |
 | Outline | 1.4:1, long side west | core 231.82 x 324.81 um (1.401:1), die 236.14 x 329.13 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
-| Size | about 50,000 cells | 54,885 synthesized, `N_SLOTS` = 8 | run 10 |
+| Size | about 50,000 cells | 54,885 synthesized, 54,847 on the frozen RTL, `N_SLOTS` = 8 | runs 10 and 20 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | bench `+test=workload` |
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
@@ -42,11 +44,19 @@ routing has not yet finished on a correct netlist (see Status).
 
 The design is **not signed off**. No `signoff` run has covered a routed layout yet.
 
+**RTL freeze**: the RTL is frozen at commit 815d647. Its last change removed registers that
+synthesis merged or dropped (equal and constant decode-mask bits, the constant upper half of
+the register crossing's read data, and crossing write-data bits that the core never reads),
+because the `rtl` check could not pair them after placement (`runs/rtl_register_matching.rst`).
+On that RTL the bench passes, coverage is 558 of 558 lines and 178 of 178 branches, and
+mutants 29 of 30 and 20 of 20 (`runs/mutants.rst`). From here on an RTL change needs a reason
+from a report, a review finding or a failing test. Coverage and mutants run in CI
+(`make ci`, step `signoff_function`). The layout of the frozen RTL has been placed (run 20);
+its tree and routing are the next runs.
+
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
-  self-checking testbench with eleven runs. `signoff run --only lock,design,bench` passes,
-  as do coverage (552 of 552 lines, 176 of 176 branches) and mutants (29 of 30, the survivor
-  and its answer in `runs/mutants.rst`).
+  self-checking testbench with eleven runs, with the figures above.
 - The second reading of the plan (findings S1 to S3 in `doc/design_review.rst`): SRAM chip
   enables held low during scan shift, `CONTROL.LOOKUP_ENABLE` holding `req_ready` low after a
   core reset until software has restored the modes and tables, and the mode-write rule stated
@@ -54,12 +64,16 @@ Closed:
   fail on scratch copies of the RTL without the fix.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan and placement.
   `signoff run --early` on the placed database of run 11 passes (lock, placement taps,
-  constrained, exceptions, sdc).
+  constrained, exceptions, sdc). From an empty build folder, synthesis, placement and the
+  tree repeated runs 10, 11 and 17 to the last digit.
 - The clock tree: the walker request registers are clocked early with the SRAMs, which
   closes cycle A after the tree (`runs/cts_early_launch.rst`). Global routing has no
   overflow.
+- Setup at global route: a second bounded setup repair after the hold repair took back what
+  hold repair and rerouting cost, -29.0 to -8.9 ps (TNS -9.6 ps), hold unchanged at +2.7 ps
+  at FF (run 19, `runs/route_base.rst`).
 - The project's own checks, each seen to fail on a bad input: floorplan and scan targets,
-  Vt mix, the four-state reset simulation, the scan shift simulation (which now also compares
+  Vt mix, the four-state reset simulation, the scan shift simulation (which also compares
   every SRAM word before and after the shift, and fails on a netlist without the SRAM gating),
   the clock report and the static drop on the densest 50 um tile. All but the clock report
   pass on the tree database.
@@ -69,27 +83,23 @@ Closed:
   timing-driven placement of the full design take 28 of the 37 minutes.
 
 Open:
-- A flow fault found by the equivalence check on the tree database: the scan restitch after
-  the tree moved three chain-end buffers that also drove logic onto new chain ends
-  (`runs/equiv_scan_tail.rst`). It is fixed in `flow/scripts/scan.tcl` and the tree was built
-  again (run 17), but the routing of run 16 was made from the faulty tree. Run 18 routes the
-  corrected tree; its detailed routing did not finish, so the final database, GDS, the
-  hand-off views and a whole `signoff` run are still to come.
-- Detailed routing is slow on this design: run 16 took 58 minutes for its first pass (30,646
-  violations, most of them end-of-line keep-outs on M2) and 90 for its second (8,083 left),
-  and was stopped there, since its tree carried the fault above. A routing of run 17's tree
-  takes about three hours on 8 threads by that measure.
+- No routed database, GDS, hand-off views or whole `signoff` run exist. Detailed routing is
+  the bottleneck: in run 19 (10 threads) its first pass took 50 minutes (30,805 violations),
+  the second 71 (7,884) and the third 45 (6,788), at up to 36.5 GB. It converges slowly, and
+  the last 1,000 or so violations are metal spacing on M3 and end-of-line keep-outs on M2. The
+  places of those violations have not been read yet (the router writes them every fifth pass).
+- `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
+  proves equal to the synthesized one, which itself passes `rtl`. On the frozen RTL the only
+  remaining miss is `lookup_ctx` of each node bank. `equiv` of the final netlist and
+  `make rtl-synth` (`rtl` on the synthesized netlist, part of `make signoff`) stand in.
 - Port registers are up to 40.9 ps from the mean clock arrival against 30, and two SRAM clock
   pins are 33 to 35 ps ahead against 40 (`signoff/pending`). Three different tap searches
   were tried (`runs/cts_early_launch.rst`).
-- The `rtl` check of sign-off fails on the tree database's netlist, on register matching: 182
-  registers of the RTL have no partner after synthesis. `equiv` against the synthesized
-  netlist, `structure`, `crossings` and gate simulation pass on it (`runs/equiv_scan_tail.rst`).
-- At global route the hold repair undoes most of the setup repair (-1.5 ps after setup repair,
-  -32.9 ps after hold repair and the incremental route, run 18); not yet analysed.
 - The timing repair stage on the routed database (`flow/scripts/route_eco.tcl`, `make eco`)
-  is written but has not run.
-- RTL freeze is not declared yet, and the two functional ECOs have not started.
+  has run only as far as extraction, on an unrouted database. `ECO_REPAIR=0 make eco` passes
+  the routed database through after extraction, for a sign-off run of the routing as it
+  stands.
+- The two functional ECOs have not started.
 - CI takes 37 minutes against the 20-minute aim.
 
 ## Layout of the repository
@@ -122,10 +132,12 @@ off.
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/base/` |
 | `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
 | `make route` | global route with repair, detailed route and fill |
-| `make eco` | setup and hold repair on the routed database with extracted parasitics |
+| `make eco` | setup and hold repair on the routed database with extracted parasitics (`ECO_REPAIR=0`: extraction only) |
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
 | `make signoff` | the whole flow to GDS, `signoff run` and the project's own checks on the final layout (hours) |
 | `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final database |
+| `make step-paths` | worst setup path of each trie-step cycle and port group on the final database |
+| `make rtl-synth` | the `rtl` check on the synthesized netlist, which stands in for the `rtl` check of the final netlist |
 | `make cases` | regenerates `tests/cases/` from the model |
 
 `build/` is a scratch folder and may be a link to a cache. Every result is rebuilt from the
