@@ -83,6 +83,19 @@ what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB slave starts an access on psel and ends it with pready; penable carries nothing it needs"
 
+# Read-as-zero and write-ignored bits of the register map. Only the ID register
+# has an upper half, and these bits of it are 0, so they read 0 in every register;
+# no register has a writable field above bit 1.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[17]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits 31:16 read the ID register's upper half (0x5455) or 0, and these bits are 0 in it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable field above bit 1; writes ignore the upper bits"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cross_request", "u_core_regs.cross_ack"]
