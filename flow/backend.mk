@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: cts route eco final views clock-report scan-shift step-paths
+.PHONY: cts grt route eco final views clock-report scan-shift step-paths
 
 # clock tree
 cts: $(FLOW_BUILD)/cts/teulon_urpf.odb
@@ -16,12 +16,20 @@ $(FLOW_BUILD)/cts/teulon_urpf.odb: $(FLOW_BUILD)/place/teulon_urpf.odb flow/scri
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/cts.log flow/scripts/cts.tcl
 
-# routing and fill
+# global route with repair, detailed route, fill; each stage saves its database
+grt: $(FLOW_BUILD)/grt/teulon_urpf.odb
 route: $(FLOW_BUILD)/route/teulon_urpf.odb
 
-$(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/cts/teulon_urpf.odb flow/scripts/route.tcl flow/scripts/slack.tcl
+$(FLOW_BUILD)/grt/teulon_urpf.odb: $(FLOW_BUILD)/cts/teulon_urpf.odb flow/scripts/grt.tcl flow/scripts/slack.tcl
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/grt.log flow/scripts/grt.tcl
+
+$(FLOW_BUILD)/route/teulon_urpf_routed.odb: $(FLOW_BUILD)/grt/teulon_urpf.odb flow/scripts/route.tcl
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/route.log flow/scripts/route.tcl
+
+$(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf_routed.odb flow/scripts/fill.tcl
+	$(OPENROAD) -log $(@D)/fill.log flow/scripts/fill.tcl
 
 # timing repair on the routed database, with extracted parasitics
 eco: $(FLOW_BUILD)/eco/teulon_urpf.odb

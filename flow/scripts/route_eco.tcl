@@ -105,7 +105,7 @@ detailed_route -output_drc $build/eco/route_drc.rpt -verbose 1
 check_antennas -report_file $build/eco/antennas.log
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 
