@@ -28,7 +28,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 16   9f3c0dc  8      global route  -34.1     -906.3    3.9            0         -    -           route_base.rst
 17   f4a4e86  8      tree          13.8      0.0       9.1            -         -    36,653      equiv_scan_tail.rst
 18   819f49c  8      global route  -32.9     -319.4    2.1            0         -    -           route_base.rst
-19   2aa11e8  8      global route  -8.9      -9.6      2.7            0         -    -           route_base.rst
+19   2aa11e8  8      global route  -8.9      -9.6      2.7            0         0    -           route_base.rst
 20   815d647  8      placement     23.4      0.0       -              -         -    35,644      rtl_register_matching.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
@@ -62,6 +62,9 @@ floorplan, grid, placement and the tree were made again from commit f374023: syn
 20.68``, ``Design area 35667 um^2``, 19 min 47 s on 8 threads), and the tree repeated run 17
 (setup +13.8 ps, hold +18.4 ps at SS and +9.1 ps at FF, 5,118 hold cells, 19 min 37 s).
 Run 19 routes that tree with the second bounded setup repair at global route, on 10 threads.
+Its detailed routing reached 0 violations after 3 h 21 min, and the stage then stopped at
+filler placement before writing a database, so its DRC column counts the router's last pass
+and no routed database exists.
 Run 20 is a placement, on 4 threads and in a scratch copy, of the RTL without merged
 registers that ``rtl_register_matching.rst`` describes (54,847 cells synthesized); that RTL
 was committed afterwards, in the commit that the column names.

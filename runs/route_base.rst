@@ -133,26 +133,38 @@ all by moving cells to SLVT, and left hold alone. The first pass of detailed rou
     [INFO DRT-0199]   Number of violations = 30805.
     [INFO DRT-0267] cpu time = 07:58:19, elapsed time = 00:50:13, memory = 30646.23 (MB), peak = 33557.18 (MB)
 
-The next passes, from the log::
+The passes that followed, from the log (violations, then wall time of the pass)::
 
-    [INFO DRT-0199]   Number of violations = 7884.
-    [INFO DRT-0267] cpu time = 11:18:53, elapsed time = 01:11:08, memory = 31508.09 (MB), peak = 36481.04 (MB)
-    [INFO DRT-0199]   Number of violations = 6788.
+    pass 1   7,884   71 min  (peak 36.5 GB)
+    pass 2   6,788   45 min
+    pass 3     297   24 min
+    pass 4      13    6 min
+    pass 5       5    1 min
+    pass 6       5    0 min
+    pass 7       0    4 min
+    [INFO DRT-0267] cpu time = 31:22:07, elapsed time = 03:21:08, memory = 28390.78 (MB), peak = 36481.04 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    [ERROR DPL-0050] No fillers found for SLVTN.
 
-After the third pass (45 minutes) the violations were, by kind and layer::
+After the third pass the violations were, by kind and layer::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
     CutSpcTbl            0      0      0      0     94      0     78      0      3      0      2
     EOL                  0    679      0    159      0     56      0      7      0      1      0
     Metal Spacing        7    183      0    983      0     44      0     13      0      4      0
 
-The end-of-line keep-outs on M2 fell from 13,038 to 3,339 in the second pass, but M3 metal
-spacing stayed near 1,000 through all three, which points to a few crowded places rather
-than a general shortage: global routing put M2 at 21% and M3 at 40% of their derated
-resources. A count of standard-cell area in 10 um bins of the repaired database (a scratch
-script, not committed) found no bin above 73% and only 14 above 50%, so placement density is
-not the cause either. The router reports marker places only every fifth pass, and this run
-had not reached the fifth when the working session ended; the routing was stopped unfinished
-and wrote no database. The next routing writes the markers after every pass, so that the
-places of the M3 spacing faults (the macro pin edges in the 12.9 um channels are the first
-suspects, as each channel carries one SRAM's 270 pins on M4) are known after the first hour.
+So detailed routing converges, with no antenna fault, but slowly: passes 1 and 2 took two of
+its three and a half hours, and the fourth pass's change of costs cleared 96% of what they
+left. A count of standard-cell area in 10 um bins of the repaired database (a scratch script,
+not committed) found no bin above 73% and only 14 above 50%, so placement density is not the
+cause. The five faults left after pass 4 were end-of-line spacing between two nets of the
+response crossbar on M2 and one M3 spacing to VSS (``route_drc.rpt-5.rpt``).
+
+The stage then stopped at filler placement, which was given the LVT fillers only, before it
+wrote a database: the rows hold SLVT cells too, and each row segment between cells of one Vt
+takes fillers of that Vt. The routing was lost. The filler list now has both Vt (tested on
+this run's global-route database: 1,256,127 fillers placed), and the stage is split so that
+the routed database is written right after ``detailed_route`` (``flow/scripts/route.tcl``),
+with fill a stage of its own (``flow/scripts/fill.tcl``) and global routing with its repairs
+another (``flow/scripts/grt.tcl``). The router now writes its markers after every pass.

@@ -83,11 +83,15 @@ Closed:
   timing-driven placement of the full design take 28 of the 37 minutes.
 
 Open:
-- No routed database, GDS, hand-off views or whole `signoff` run exist. Detailed routing is
-  the bottleneck: in run 19 (10 threads) its first pass took 50 minutes (30,805 violations),
-  the second 71 (7,884) and the third 45 (6,788), at up to 36.5 GB. It converges slowly, and
-  the last 1,000 or so violations are metal spacing on M3 and end-of-line keep-outs on M2. The
-  places of those violations have not been read yet (the router writes them every fifth pass).
+- No routed database, GDS, hand-off views or whole `signoff` run exist. Run 19's detailed
+  routing (10 threads) reached 0 violations and no antenna fault after 3 h 21 min (passes of
+  50, 71, 45 and 24 minutes left 30,805, 7,884, 6,788 and 297 violations; peak 36.5 GB), and
+  the stage then stopped at filler placement, which lacked the SLVT fillers, before writing a
+  database. The routing was lost. The fill is fixed and tested, and routing is now three
+  stages that each save their database (`make grt`, `make route`, fill), so a stop after
+  detailed routing costs only the stage that failed (`runs/route_base.rst`). A full routing
+  takes about four hours on this machine, so the first routed layout of the frozen RTL and its
+  whole `signoff` run fall to the next working session.
 - `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
   proves equal to the synthesized one, which itself passes `rtl`. On the frozen RTL the only
   remaining miss is `lookup_ctx` of each node bank. `equiv` of the final netlist and
@@ -131,7 +135,8 @@ off.
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/base/` |
 | `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
-| `make route` | global route with repair, detailed route and fill |
+| `make grt` | global route with repair at global-route parasitics |
+| `make route` | detailed route from the `grt` database, then fill |
 | `make eco` | setup and hold repair on the routed database with extracted parasitics (`ECO_REPAIR=0`: extraction only) |
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
 | `make signoff` | the whole flow to GDS, `signoff run` and the project's own checks on the final layout (hours) |
