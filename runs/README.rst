@@ -67,7 +67,9 @@ filler placement before writing a database, so its DRC column counts the router'
 and no routed database exists.
 Run 20 is a placement, on 4 threads and in a scratch copy, of the RTL without merged
 registers that ``rtl_register_matching.rst`` describes (54,847 cells synthesized); that RTL
-was committed afterwards, in the commit that the column names.
+was committed afterwards, in the commit that the column names. CI placed the same RTL on 8
+threads in a fresh clone at commit f7a8f76 and got the same figures (``worst slack max
+23.40``, ``Design area 35644 um^2``), as did the flow in the working copy.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

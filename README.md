@@ -77,10 +77,11 @@ Closed:
   every SRAM word before and after the shift, and fails on a netlist without the SRAM gating),
   the clock report and the static drop on the densest 50 um tile. All but the clock report
   pass on the tree database.
-- CI (`make ci`) passed in a fresh clone at commit 819f49c with an empty HOME, in 37
-  minutes, and its placement repeated run 11 to the last digit (`worst slack max 20.68`,
-  `Design area 35667 um^2`). That is over the 20-minute aim, because synthesis and
-  timing-driven placement of the full design take 28 of the 37 minutes.
+- CI (`make ci`) passed in a fresh clone at commit f7a8f76 (the frozen RTL) with an empty
+  HOME, in 35 minutes, all 11 steps, and its placement on 8 threads repeated run 20 to the
+  last digit (`worst slack max 23.40`, `Design area 35644 um^2`). That is over the 20-minute
+  aim, because synthesis and timing-driven placement of the full design take 26 of the 35
+  minutes.
 
 Open:
 - No routed database, GDS, hand-off views or whole `signoff` run exist. Run 19's detailed
@@ -104,7 +105,7 @@ Open:
   the routed database through after extraction, for a sign-off run of the routing as it
   stands.
 - The two functional ECOs have not started.
-- CI takes 37 minutes against the 20-minute aim.
+- CI takes 35 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
