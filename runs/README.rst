@@ -30,6 +30,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 18   819f49c  8      global route  -32.9     -319.4    2.1            0         -    -           route_base.rst
 19   2aa11e8  8      global route  -8.9      -9.6      2.7            0         0    -           route_base.rst
 20   815d647  8      placement     23.4      0.0       -              -         -    35,644      rtl_register_matching.rst
+21   63c3907  8      tree          11.1      0.0       5.6            -         -    -           README.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -69,7 +70,10 @@ Run 20 is a placement, on 4 threads and in a scratch copy, of the RTL without me
 registers that ``rtl_register_matching.rst`` describes (54,847 cells synthesized); that RTL
 was committed afterwards, in the commit that the column names. CI placed the same RTL on 8
 threads in a fresh clone at commit f7a8f76 and got the same figures (``worst slack max
-23.40``, ``Design area 35644 um^2``), as did the flow in the working copy.
+23.40``, ``Design area 35644 um^2``), as did the flow in the working copy. Run 21 is the tree of that placement, with the
+committed tree script unchanged since run 17: setup +11.1 ps, hold +28.8 ps at SS and +5.6
+ps at FF, 4,645 hold cells (5,118 in run 17). Its global routing and detailed routing were
+started at the end of the working session and could not finish within it.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

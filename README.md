@@ -51,8 +51,9 @@ because the `rtl` check could not pair them after placement (`runs/rtl_register_
 On that RTL the bench passes, coverage is 558 of 558 lines and 178 of 178 branches, and
 mutants 29 of 30 and 20 of 20 (`runs/mutants.rst`). From here on an RTL change needs a reason
 from a report, a review finding or a failing test. Coverage and mutants run in CI
-(`make ci`, step `signoff_function`). The layout of the frozen RTL has been placed (run 20);
-its tree and routing are the next runs.
+(`make ci`, step `signoff_function`). The layout of the frozen RTL has been placed (run 20)
+and given its tree (run 21: setup +11.1 ps, hold +5.6 ps at FF); its routing is the next
+run.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
