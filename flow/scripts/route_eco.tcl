@@ -78,7 +78,22 @@ if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
   puts "hold repair stopped: $message"
 }
+# Only cells that the repair added or resized may move: the rest are locked
+# while the new cells are legalized, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 set touched {}
 foreach inst [$block getInsts] {
