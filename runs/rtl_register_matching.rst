@@ -95,7 +95,7 @@ flops, and leaves the check with one miss instead of four kinds; it is kept for 
 layout rather than for this session's routing, which was already under way on the RTL of
 commit 1940974.
 
-Retried on the global-route database of run 22 (commit 26c946d, the frozen RTL) with the same
+Retried on the global-route database of run 22 (commit 24db482, the frozen RTL) with the same
 version of the command, 1.6d. The result is unchanged: 5 of 6 items pass, and
 ``16 of 5680 registers' next states differ from the RTL``, all ``lookup_ctx``. The row in
 ``signoff/pending`` stays.
