@@ -63,69 +63,46 @@ if {$met} {
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
 }
 
-# repair
-# Setup and hold are repaired on the extracted figures. Every net of a cell
-# that was added, resized or moved loses its wires and is routed again, and
-# the rest of the routing stays.
-remove_fillers
+# repair by Vt swap
+# Setup is repaired by moving cells to a faster Vt only. The cells of the
+# three Vt share one layout, so every pin and wire stays where it is and the
+# routing needs no change. A rerouting ECO (incremental global route and
+# detailed_route) rerouted every net here, which takes as long as the first
+# routing.
+# The resizer reports each swap to the global router, which must be started
+# for that (a swap without it stops with a segmentation fault). It is never
+# ended, so no route is changed.
 global_route -start_incremental
-if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_last_gasp} message]} {
+if {[catch {repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_last_gasp} message]} {
   puts "setup repair stopped: $message"
 }
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
-  puts "hold repair stopped: $message"
-}
-# Only cells that the repair added or resized may move: the rest are locked
-# while the new cells are legalized, and placed again afterwards.
-set locked {}
+
+# only the Vt may have changed
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $before $name]} {
+    error "route eco: the repair added $name"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-set touched {}
-foreach inst [$block getInsts] {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  set master [$inst getMaster]
+  set state [list [$master getName] [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
+  set old [dict get $before $name]
+  if {$state eq $old} continue
+  if {[lrange $state 1 end] ne [lrange $old 1 end]} {
+    error "route eco: $name changed size or place ([lindex $old 0] to [lindex $state 0])"
   }
+  incr swapped
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {[dict size $before] != [llength [$block getInsts]]} {
+  error "route eco: the repair removed cells"
 }
-puts "route eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+puts "route eco: $swapped cells moved to another Vt, routing unchanged"
 
-detailed_route -output_drc $build/eco/route_drc.rpt -verbose 1
-check_antennas -report_file $build/eco/antennas.log
-
-# fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
-
-# figures on the new routing
-extract_both $build/eco/teulon_urpf.spef
+# figures on the unchanged routing
 report_corner_slack "route eco"
 report_design_area
 
