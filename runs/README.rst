@@ -5,7 +5,8 @@ Every run of the flow that decided something, newest last. Timing is at the slow
 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty. Placement runs use ideal clocks
 and placement parasitics. Area is standard cells plus macros, after the stage. A dash means
 the figure was not measured at that stage. Tree and global-route runs use propagated clocks;
-hold is at the fast corner.
+hold is at the fast corner. Runs after detailed routing use parasitics extracted by the flow
+(OpenRCX); the sign-off figures of the routed layout are in ``signoff_frozen.rst``.
 
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  DRC  Area (um2)  Record
@@ -31,6 +32,9 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 19   2aa11e8  8      global route  -8.9      -9.6      2.7            0         0    -           route_base.rst
 20   815d647  8      placement     23.4      0.0       -              -         -    35,644      rtl_register_matching.rst
 21   63c3907  8      tree          11.1      0.0       5.6            -         -    -           README.rst
+22   24db482  8      global route  7.2       0.0       9.9            0         -    -           route_frozen.rst
+23   24db482  8      detail route  -24.2     -140.2    2.2            0         0    36,601      route_frozen.rst
+24   0990a92  8      route ECO     5.4       0.0       2.2            0         0    36,601      route_frozen.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -74,6 +78,13 @@ threads in a fresh clone at commit f7a8f76 and got the same figures (``worst sla
 committed tree script unchanged since run 17: setup +11.1 ps, hold +28.8 ps at SS and +5.6
 ps at FF, 4,645 hold cells (5,118 in run 17). Its global routing and detailed routing were
 started at the end of the working session and could not finish within it.
+
+In the next working session the tree of run 21 was still in the build folder and was routed
+from it. Run 22 is its global route (setup met, +7.2 ps). Run 23 is detailed routing on 10
+threads and fill; its timing is on parasitics extracted from the routing. Run 24 is the
+repair on the routed database by Vt swap in place, which took setup from -24.2 to +5.4 ps
+without touching the routing. Detailed routing spent most of its time in the crossbar
+cluster, not at the SRAM pin edges (``route_frozen.rst``).
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).
