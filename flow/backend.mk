@@ -34,9 +34,10 @@ $(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf_routed.odb 
 # timing repair on the routed database, with extracted parasitics
 eco: $(FLOW_BUILD)/eco/teulon_urpf.odb
 
-$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/route_eco.tcl flow/scripts/slack.tcl
+$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/slack.tcl
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/eco.log flow/scripts/route_eco.tcl
+	$(OPENROAD) -log $(@D)/eco_apply.log flow/scripts/route_eco_apply.tcl
 
 # final database and GDS
 final: $(FLOW_BUILD)/final/teulon_urpf.gds

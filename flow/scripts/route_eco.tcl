@@ -42,7 +42,7 @@ report_corner_slack "detailed route"
 set met 1
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "route eco: repair switched off (ECO_REPAIR=0), the routed database passes through"
-  write_db $build/eco/teulon_urpf.odb
+  close [open $build/eco/vt_swaps.txt w]
   exit
 }
 foreach corner {slow fast} {
@@ -55,7 +55,7 @@ foreach corner {slow fast} {
 }
 if {$met} {
   puts "route eco: timing met on the routed database, nothing to repair"
-  write_db $build/eco/teulon_urpf.odb
+  close [open $build/eco/vt_swaps.txt w]
   exit
 }
 
@@ -72,14 +72,16 @@ foreach inst [$block getInsts] {
 # three Vt share one layout, so every pin and wire stays where it is and the
 # routing needs no change. A rerouting ECO (incremental global route and
 # detailed_route) rerouted every net here, which takes as long as the first
-# routing.
-# The resizer reports each swap to the global router, which must be started
-# for that (a swap without it stops with a segmentation fault). It is never
-# ended, so no route is changed.
+# routing. The resizer reports each swap to the global router, which must be
+# started for that (without it the swap stops with a segmentation fault), and
+# the router then drops the wires of every net on a swapped cell. So this
+# session only finds the swaps and writes them out, and
+# route_eco_apply.tcl makes them on the routed database.
 global_route -start_incremental
 if {[catch {repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_passes 5 -skip_last_gasp} message]} {
   puts "setup repair stopped: $message"
 }
+report_corner_slack "route eco search"
 
 # only the Vt may have changed
 set swapped 0
@@ -100,10 +102,13 @@ foreach inst [$block getInsts] {
 if {[dict size $before] != [llength [$block getInsts]]} {
   error "route eco: the repair removed cells"
 }
-puts "route eco: $swapped cells moved to another Vt, routing unchanged"
-
-# figures on the unchanged routing
-report_corner_slack "route eco"
-report_design_area
-
-write_db $build/eco/teulon_urpf.odb
+set swaps [open $build/eco/vt_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before $name] 0] ne $master} {
+    puts $swaps [list $name $master]
+  }
+}
+close $swaps
+puts "route eco: $swapped cells to move to another Vt"
