@@ -92,7 +92,10 @@ and the requirements, made once the RTL stood.
      - Port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` in
        the constraints), so insertion is not charged. The port registers must sit within 30 ps
        of that mean at every corner.
-     - sign-off ``clocks`` and ``sdc`` in both modes at every corner
+     - sign-off ``clocks`` and ``sdc`` in both modes at every corner, first run on the routed
+       layout in run 25 (``runs/signoff_frozen.rst``); the project's clock report on
+       that layout puts the port registers 27.5 ps (SS), 20.2 ps (TT) and 16.2 ps (FF) from the
+       mean
    * - B2
      - The walkers and crossbars put about 36 mW in the middle third of the band, near
        2.9 W/mm2. Scaled from 2.7% at 1.6 W/mm2 with one feed point per bump, the drop is
@@ -101,7 +104,9 @@ and the requirements, made once the RTL stood.
      - The drop is judged on the densest 50 um tile, feed points sit on the M9 straps under the
        bumps, M5 to M8 use multi-cut via stacks, and placement density in the band is capped
        where the drop needs it.
-     - sign-off ``ir`` on the final layout, and the project's peak-tile script
+     - sign-off ``ir`` on the final layout (run 25: 1.25% VDD and 2.47% VSS at the worst point, from its logs), and the project's peak-tile
+       script on the same layout: 1.13% VDD and 1.07% VSS on the densest tile, 1.47% at the
+       worst point
    * - B3
      - Each row needs 10 x 16.72 + 5 x 13 = 232.2 um. At 5,600 um2 of cells the 46% outline is
        228.7 um wide and the rows overhang by 3.5 um.
@@ -109,7 +114,8 @@ and the requirements, made once the RTL stood.
      - The channel width is (W - 167.2 um) / 5 with a floor of 12 um, which holds down to about
        5,150 um2 of cells. Below that the arrangement is redesigned, never the utilization.
      - the floorplan check in CI (``scripts/check_floorplan.py``), seen to fail on a
-       channel narrowed by ``tests/cases/bad/narrow_channel.tcl``; 12.85 um today
+       channel narrowed by ``tests/cases/bad/narrow_channel.tcl``; 12.91 um on the placement
+       of the frozen RTL (run 24's database)
    * - B4
      - From the far-east decoder to the middle of the band is about 238 um, about 190 ps
        repeated. With the add, the 16:1 select and margins cycle C needs about 650 ps, so
@@ -117,7 +123,8 @@ and the requirements, made once the RTL stood.
      - low
      - The pipeline table is corrected and C and D stay apart.
      - timing of the response paths by ``flow/scripts/step_paths.tcl``: 302 ps of slack
-       in cycle C at placement (``runs/place_cycle_b.rst``); routed timing is still open
+       in cycle C at placement (``runs/place_cycle_b.rst``), 208 ps on the routed and
+       extracted layout of run 24 (``runs/signoff_frozen.rst``)
    * - S1
      - During shift the request and update registers hold arbitrary values, so the SRAM
        enables toggle and words are overwritten. Capture then reads unknown data, and neither

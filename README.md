@@ -7,104 +7,85 @@ adjacencies from 4 result SRAMs, applies the loose reverse-path rules to the sou
 discard rule to the destination, and returns a 32-bit verdict. It is built flat in ASAP7 at
 1.0 GHz with about 50,000 standard cells and 20 `fakeram_256x128` macros.
 
-![Placement of run 11: SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict with its mode table (pink), intake (yellow) at the west edge](runs/place_run11.png)
+![Final layout of run 24 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) at the west edge](runs/final_run24.png)
 
-Placement of run 11, cells coloured by unit (made by `scripts/layout_picture.py` from the placed DEF).
+Final layout of run 24, cells coloured by unit (made by `scripts/layout_picture.py` from the
+final DEF).
 
 ## Targets and results
 
-Figures are from the runs in `runs/README.rst`, on the RTL of commit 1940974 and the bench of
-commit 37a5752, except where a row names run 20, which placed the RTL of commit 815d647
-(the RTL freeze, see Status). The document's figures were written at commit 815d647 and its
-successors. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the
-SRAMs and 30 ps of setup uncertainty, and hold at FF. The design has been placed, given its
-clock trees and globally routed. No figure rests on extracted parasitics, since detailed
-routing has not yet finished (see Status).
+Figures come from the runs in `runs/README.rst`. The layout figures are from the frozen RTL
+(commit 815d647) routed in runs 22 to 24 and judged by the first whole `signoff` run (run 25,
+`runs/signoff_frozen.rst`) at commit 0990a92. Earlier figures name their run. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup
+uncertainty, and hold at FF. The SRAM views are typical only, so paths through the SRAMs and
+the SRAMs' power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 1.0 GHz, WNS >= 0 | +20.7 ps at placement (planned clock offsets as ideal latencies), +23.4 ps on the frozen RTL; +13.8 ps after the tree; -8.9 ps (TNS -9.6 ps) at global route after two bounded setup repairs | runs 11, 20, 17 and 19 |
-| Hold at FF | WNS >= 0 | +9.1 ps after the tree, +2.7 ps at global route | runs 17 and 19 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 38.9 ps at SS, 40.9 ps at FF (update port registers, late) | run 13, `scripts/clock_report.tcl` |
-| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.4 to 65.3 ps at SS (2 of 20 below 40), 16.1 to 42.1 ps at FF | run 13, `runs/cts_early_launch.rst` |
-| Static IR drop | 3% per rail | 1.64% VDD, 2.17% VSS at the worst point (own check, tree database, vectorless activity, estimate) | run 13, `scripts/ir_tile.tcl` |
-| Vt mix | SLVT <= 35% of cells | 25.5% synthesized, 18.0% after the tree | runs 10 and 13, `scripts/vt_mix.py` |
-| Starting utilization | 46% | 45.94% (6,505 um2 cells, 28,090 um2 macros) | run 11, `scripts/check_floorplan.py` |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` 36 of 36 items pass in both modes at SS, TT and FF, but 64 nets had lost their wires (see Status); flow figures +5.4 ps setup at SS, +2.2 ps hold at FF on extracted parasitics | runs 24 and 25 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 27.5 ps at SS, 20.2 at TT, 16.2 at FF | run 24, `scripts/clock_report.tcl` |
+| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 32.3 to 85.8 ps at SS (5 of 20 outside), 19.8 to 53.7 ps at FF | run 24, `scripts/clock_report.tcl` |
+| Static IR drop, densest 50 um tile | 3% per rail | 1.13% VDD, 1.07% VSS on the tile; worst point 1.14% and 1.47% (vectorless estimate) | run 24, `scripts/ir_tile.tcl` |
+| Vt mix | SLVT <= 35% of cells | 18.4% of 62,545 cells in the final netlist | run 24, `scripts/vt_mix.py` |
+| Starting utilization | 46% | 45.94% (6,505 um2 cells, 28,090 um2 macros); 49% after routing and repair | runs 11 and 23 |
 | Outline | 1.4:1, long side west | core 231.82 x 324.81 um (1.401:1), die 236.14 x 329.13 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
-| Size | about 50,000 cells | 54,885 synthesized, 54,847 on the frozen RTL, `N_SLOTS` = 8 | runs 10 and 20 |
+| Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 20 |
+| DRC and LVS | no class of error beyond a stock block's | fail: eight DRC rules, 64 open nets and 10 M2 shapes missing from the GDS | run 25 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | bench `+test=workload` |
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
 | IPv6 pair latency | <= 66 cycles | 58 | bench `+test=latency` |
 | Trie step | <= 5 cycles | 4 | bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,952 flops, longest 392; SRAM contents kept through a full shift | runs 11 and 13, `scripts/scan_shift.sh` |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 24, `scripts/scan_shift.sh` |
 
 ## Status
 
-The design is **not signed off**. No `signoff` run has covered a routed layout yet.
+The design is **not signed off**. The first whole `signoff` run on a routed layout (run 25)
+ended SIGNOFF FAIL.
 
-**RTL freeze**: the RTL is frozen at commit 815d647. Its last change removed registers that
-synthesis merged or dropped (equal and constant decode-mask bits, the constant upper half of
-the register crossing's read data, and crossing write-data bits that the core never reads),
-because the `rtl` check could not pair them after placement (`runs/rtl_register_matching.rst`).
-On that RTL the bench passes, coverage is 558 of 558 lines and 178 of 178 branches, and
-mutants 29 of 30 and 20 of 20 (`runs/mutants.rst`). From here on an RTL change needs a reason
-from a report, a review finding or a failing test. Coverage and mutants run in CI
-(`make ci`, step `signoff_function`). The layout of the frozen RTL has been placed (run 20)
-and given its tree (run 21: setup +11.1 ps, hold +5.6 ps at FF); its routing is the next
-run.
+**RTL freeze**: the RTL is frozen at commit 815d647. On it the bench passes, coverage is 558
+of 558 lines and 178 of 178 branches, and mutants 29 of 30 and 20 of 20
+(`runs/mutants.rst`). From here on an RTL change needs a reason from a report, a review
+finding or a failing test. Coverage and mutants run in CI (`make ci`, step
+`signoff_function`).
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
-  self-checking testbench with eleven runs, with the figures above.
-- The second reading of the plan (findings S1 to S3 in `doc/design_review.rst`): SRAM chip
-  enables held low during scan shift, `CONTROL.LOOKUP_ENABLE` holding `req_ready` low after a
-  core reset until software has restored the modes and tables, and the mode-write rule stated
-  at both ends of the APB access. Each has its bench check. Those of S1 and S2 were seen to
-  fail on scratch copies of the RTL without the fix.
-- Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan and placement.
-  `signoff run --early` on the placed database of run 11 passes (lock, placement taps,
-  constrained, exceptions, sdc). From an empty build folder, synthesis, placement and the
-  tree repeated runs 10, 11 and 17 to the last digit.
-- The clock tree: the walker request registers are clocked early with the SRAMs, which
-  closes cycle A after the tree (`runs/cts_early_launch.rst`). Global routing has no
-  overflow.
-- Setup at global route: a second bounded setup repair after the hold repair took back what
-  hold repair and rerouting cost, -29.0 to -8.9 ps (TNS -9.6 ps), hold unchanged at +2.7 ps
-  at FF (run 19, `runs/route_base.rst`).
-- The project's own checks, each seen to fail on a bad input: floorplan and scan targets,
-  Vt mix, the four-state reset simulation, the scan shift simulation (which also compares
-  every SRAM word before and after the shift, and fails on a netlist without the SRAM gating),
-  the clock report and the static drop on the densest 50 um tile. All but the clock report
-  pass on the tree database.
-- CI (`make ci`) passed in a fresh clone at commit f7a8f76 (the frozen RTL) with an empty
-  HOME, in 35 minutes, all 11 steps, and its placement on 8 threads repeated run 20 to the
-  last digit (`worst slack max 23.40`, `Design area 35644 um^2`). That is over the 20-minute
-  aim, because synthesis and timing-driven placement of the full design take 26 of the 35
-  minutes.
+  self-checking testbench with eleven runs, with the figures above. Findings S1 to S3 of the
+  second reading of the plan (`doc/design_review.rst`), each with its bench check.
+- Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
+  clock trees, global and detailed routing, fill, GDS and hand-off views, all from `make`.
+  The frozen RTL routed with no overflow and 0 router violations in 3 h 16 min on 10
+  threads (run 23, `runs/route_frozen.rst`).
+- In run 25: bench, coverage, mutants, gate simulation, equiv, structure, crossings, grid,
+  placement, macros, power, corners and slack pass. The project's own checks pass on the
+  final database except the clock report: floorplan, Vt mix, the four-state reset
+  simulation, the scan shift through all 16 chains and the static drop.
+- Review findings B1 to B4 have their runs (`doc/design_review.rst`); B4's cycle C keeps
+  208 ps on the routed layout.
+- CI (`make ci`) passed in a fresh clone at commit f7a8f76 with an empty HOME in 35 minutes.
 
 Open:
-- No routed database, GDS, hand-off views or whole `signoff` run exist. Run 19's detailed
-  routing (10 threads) reached 0 violations and no antenna fault after 3 h 21 min (passes of
-  50, 71, 45 and 24 minutes left 30,805, 7,884, 6,788 and 297 violations; peak 36.5 GB), and
-  the stage then stopped at filler placement, which lacked the SLVT fillers, before writing a
-  database. The routing was lost. The fill is fixed and tested, and routing is now three
-  stages that each save their database (`make grt`, `make route`, fill), so a stop after
-  detailed routing costs only the stage that failed (`runs/route_base.rst`). A full routing
-  takes about four hours on this machine, so the first routed layout of the frozen RTL and its
-  whole `signoff` run fall to the next working session.
+- `lvs`, `parasitics` and part of `electrical`: the route ECO of commit 0990a92 lost the
+  wires of the 64 nets on its 22 Vt-swapped cells. Fixed in commit 831fb00 (swaps made by odb
+  in a session of their own, with a check that no net loses its wires); the whole run has not
+  been repeated on the fixed database.
+- `lvs`: 10 M2 shapes of the database are missing from the GDS; not yet diagnosed.
+- `drc`: eight rules that stock blocks don't break. M6.W.2 (491 markers) comes from the power
+  grid's M5 to M8 via stacks, whose M6 pads are as tall as the 1.6 um M8 straps, so the grid
+  must change, and every stage after it with it. M2.S.6 and M3.S.6 gather in the crossbar
+  cluster, V1.M2.EN.2 is spread over the core (`runs/signoff_frozen.rst`).
+- `electrical`: 39 pins over the 0.32 ns slew limit at SS, some of them on the nets that lost
+  their wires.
 - `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
-  proves equal to the synthesized one, which itself passes `rtl`. On the frozen RTL the only
-  remaining miss is `lookup_ctx` of each node bank. `equiv` of the final netlist and
-  `make rtl-synth` (`rtl` on the synthesized netlist, part of `make signoff`) stand in.
-- Port registers are up to 40.9 ps from the mean clock arrival against 30, and two SRAM clock
-  pins are 33 to 35 ps ahead against 40 (`signoff/pending`). Three different tap searches
+  proves equal to the synthesized one, which itself passes `rtl`; retried on this layout
+  with the same result. `equiv` and `make rtl-synth` stand in.
+- Clock report: 5 of 20 SRAM clock pins lie outside 40 to 80 ps at SS. Three tap searches
   were tried (`runs/cts_early_launch.rst`).
-- The timing repair stage on the routed database (`flow/scripts/route_eco.tcl`, `make eco`)
-  has run only as far as extraction, on an unrouted database. `ECO_REPAIR=0 make eco` passes
-  the routed database through after extraction, for a sign-off run of the routing as it
-  stands.
+- Detailed routing takes over three hours, most of it in the crossbar cluster
+  (`runs/route_frozen.rst`).
 - The two functional ECOs have not started.
 - CI takes 35 minutes against the 20-minute aim.
 
@@ -139,7 +120,7 @@ off.
 | `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
 | `make grt` | global route with repair at global-route parasitics |
 | `make route` | detailed route from the `grt` database, then fill |
-| `make eco` | setup and hold repair on the routed database with extracted parasitics (`ECO_REPAIR=0`: extraction only) |
+| `make eco` | setup repair on the routed database by Vt swap in place, on extracted parasitics (`ECO_REPAIR=0`: extraction only) |
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
 | `make signoff` | the whole flow to GDS, `signoff run` and the project's own checks on the final layout (hours) |
 | `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final database |
