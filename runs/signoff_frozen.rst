@@ -9,7 +9,11 @@ database beside it.
 Verdict and checks
 ------------------
 
-Four checks fail, so the verdict is ``SIGNOFF FAIL``. From its output::
+The run took 1 h 59 min and ended::
+
+    SIGNOFF FAIL teulon_urpf-base (not signed off): 22 passed; failed: routing, drc, lvs, parasitics, clocks, electrical; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+From its output::
 
     PASS  size         2 of 2 items passed
             note: the design has 49655 of the 100000 cells planned
@@ -32,11 +36,17 @@ Four checks fail, so the verdict is ``SIGNOFF FAIL``. From its output::
     FAIL  electrical   7 of 13 items passed
     PASS  slack        36 of 36 items passed
     PASS  corners      11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  clocks       13 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    FAIL  routing      4 of 23 items passed
+    PASS  goals        5 of 5 items passed
+    figures: ... setup_slack_ns=0.008202 hold_slack_ns=0.002232 ... power_mw=118.12 ...
 
-The checks ``ir``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``,
-``levels``, ``goals``, ``faults`` and ``record`` had not reported when this record was
-written; the run's timing audits take over ten minutes each on one thread. From the ``ir``
-check's own logs, the grid drops 1.25% on VDD and 2.47% on VSS at the worst point.
+The figures went to ``runs/signoff.csv`` (written by ``signoff run --record``). The ``ir``
+check's logs give 1.25% on VDD and 2.47% on VSS at the worst point.
 
 Setup and hold are met in both modes at SS, TT and FF on sign-off's own extraction
 (``slack`` 36 of 36).
@@ -55,11 +65,21 @@ stops if any net loses its wires. On run 23's database that second session repor
 ``22 cells moved to another Vt, 0 nets without wires before and after`` and the same slack
 (+5.4 ps at SS, +2.2 ps hold at FF).
 
+**The route ECO dropped the router's patches.** ``routing`` finds 28,722 M2 minimum-area
+faults (and 2,322 to 96 on M3 to M6) and corner-spacing faults on M2 to M7 (1,503, 5,528,
+1,936, 106, 6, 1), though detailed routing ended with 0 violations. The check notes that
+``no wire has a patch: extract_parasitics drops them``. The ECO script of commit 0990a92
+extracted parasitics and then wrote the database, so the small patches that the router adds
+for minimum area and corners were gone. The two-session ECO of commit 831fb00 writes a
+database that was never extracted, so this fault should go with it; the ``routing`` check
+has not been run on it yet. ``drc``'s V1.M2.EN.2, M2.S.6 and M3.S.6 markers are probably the
+same fault seen in the GDS.
+
 **Ten M2 shapes missing from the GDS** (``lvs`` item ``gds/wires``), at (104.874, 89.145),
 (166.434, 104.031), (70.674, 140.823), (50.736, 162.117) and (50.736, 171.837) um among
 others. Not yet diagnosed.
 
-**drc**, on 159 of the 792 windows that the check drew, fails eight rules that stock blocks
+**drc**, on 159 of the 792 windows that the check drew, fails seven rules that stock blocks
 don't break:
 
 ======================  =======  ===================================================================
@@ -78,8 +98,14 @@ M6.W.2 comes from the power grid. M6 carries only the via stacks from the 0.12 u
 up to the 1.6 um M8 straps, and each stack lands on an M6 pad as tall as the M8 strap. The
 grid needs M6 pads within 640 nm (narrower stacks, or M6 and M7 straps of their own), which
 changes the grid and so every stage after it. The corner-to-corner faults on M2 and M3 gather
-where detailed routing had most of its work (``route_frozen.rst``), in the crossbar cluster.
-V1.M2.EN.2 is spread over the whole core and was not diagnosed further.
+where detailed routing had most of its work (``route_frozen.rst``), in the crossbar cluster,
+and with V1.M2.EN.2, which is spread over the whole core, they match the patches that the ECO
+dropped.
+
+**clocks**: port skew at SS in ``func`` is 66.1 ps against 50 (2 of 388 port registers
+over, the walker request registers that the tree clocks early, such as
+``g_slot[6].u_walk_slot/u_source_walker/req[3]``), and clock slew at TT is 135.8 ps against 60
+on 48 of 5,907 pins (``u_upd_port/write_row[4]`` first) in both modes. Not yet diagnosed.
 
 **electrical**: 39 pins over the 0.32 ns slew limit at SS (worst
 ``g_bank[0].u_node_bank/u_node_decoder/_0954_/A2`` at 0.368 ns), 10 at TT and 13 at FF. Part
@@ -115,5 +141,6 @@ Trie-step timing of the routed layout (``make step-paths``, extracted parasitics
 Cycle C keeps 208 ps on the routed layout, against 302 ps at placement, so merging C and D
 would still fail, as the plan says.
 
-Not run: the hand-off views were written (``make views``) but not compared with anything;
-``rtl`` on the final netlist stays a ``tool:`` row.
+Not run: the hand-off views were written (``make views``) but not compared with anything, and
+the model view's hold at FF reads -15.9 ps at the ports without a driving cell; ``rtl`` on
+the final netlist stays a ``tool:`` row.

@@ -32,7 +32,7 @@ the SRAMs' power are estimates.
 | Outline | 1.4:1, long side west | core 231.82 x 324.81 um (1.401:1), die 236.14 x 329.13 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
 | Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 20 |
-| DRC and LVS | no class of error beyond a stock block's | fail: eight DRC rules, 64 open nets and 10 M2 shapes missing from the GDS | run 25 |
+| DRC and LVS | no class of error beyond a stock block's | fail: seven DRC rules, 64 open nets and 10 M2 shapes missing from the GDS | run 25 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | bench `+test=workload` |
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
@@ -43,7 +43,7 @@ the SRAMs' power are estimates.
 ## Status
 
 The design is **not signed off**. The first whole `signoff` run on a routed layout (run 25)
-ended SIGNOFF FAIL.
+ended SIGNOFF FAIL (failed: routing, drc, lvs, parasitics, clocks, electrical; open: rtl).
 
 **RTL freeze**: the RTL is frozen at commit 815d647. On it the bench passes, coverage is 558
 of 558 lines and 178 of 178 branches, and mutants 29 of 30 and 20 of 20
@@ -60,7 +60,7 @@ Closed:
   The frozen RTL routed with no overflow and 0 router violations in 3 h 16 min on 10
   threads (run 23, `runs/route_frozen.rst`).
 - In run 25: bench, coverage, mutants, gate simulation, equiv, structure, crossings, grid,
-  placement, macros, power, corners and slack pass. The project's own checks pass on the
+  placement, macros, power, corners, slack, ir, constrained, exceptions, sdc and goals pass. The project's own checks pass on the
   final database except the clock report: floorplan, Vt mix, the four-state reset
   simulation, the scan shift through all 16 chains and the static drop.
 - Review findings B1 to B4 have their runs (`doc/design_review.rst`); B4's cycle C keeps
@@ -68,15 +68,20 @@ Closed:
 - CI (`make ci`) passed in a fresh clone at commit f7a8f76 with an empty HOME in 35 minutes.
 
 Open:
-- `lvs`, `parasitics` and part of `electrical`: the route ECO of commit 0990a92 lost the
-  wires of the 64 nets on its 22 Vt-swapped cells. Fixed in commit 831fb00 (swaps made by odb
-  in a session of their own, with a check that no net loses its wires); the whole run has not
-  been repeated on the fixed database.
+- `lvs`, `routing`, `parasitics` and part of `electrical`: the route ECO of commit 0990a92
+  lost the wires of the 64 nets on its 22 Vt-swapped cells, and since it extracted
+  parasitics before writing the database, the router's patches too (28,722 M2 minimum-area
+  faults, corner-spacing faults on M2 to M7). Fixed in commit 831fb00: the swaps are made by
+  odb on the unextracted routed database in a session of their own, which stops if a net
+  loses its wires. The whole run has not been repeated on the fixed database.
 - `lvs`: 10 M2 shapes of the database are missing from the GDS; not yet diagnosed.
-- `drc`: eight rules that stock blocks don't break. M6.W.2 (491 markers) comes from the power
-  grid's M5 to M8 via stacks, whose M6 pads are as tall as the 1.6 um M8 straps, so the grid
-  must change, and every stage after it with it. M2.S.6 and M3.S.6 gather in the crossbar
-  cluster, V1.M2.EN.2 is spread over the core (`runs/signoff_frozen.rst`).
+- `drc`: seven rules that stock blocks don't break. M6.W.2 (491 markers) comes from the
+  power grid's M5 to M8 via stacks, whose M6 pads are as tall as the 1.6 um M8 straps, so the
+  grid must change, and every stage after it with it. V1.M2.EN.2, M2.S.6 and M3.S.6 match
+  the dropped patches (`runs/signoff_frozen.rst`).
+- `clocks`: port skew 66.1 ps against 50 at SS (the early-clocked walker request
+  registers), and clock slew 135.8 ps against 60 at TT on 48 pins of the update port; not
+  yet diagnosed.
 - `electrical`: 39 pins over the 0.32 ns slew limit at SS, some of them on the nets that lost
   their wires.
 - `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
