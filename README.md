@@ -23,7 +23,7 @@ the SRAMs' power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` 36 of 36 items pass in both modes at SS, TT and FF, but 64 nets had lost their wires (see Status); flow figures +5.4 ps setup at SS, +2.2 ps hold at FF on extracted parasitics | runs 24 and 25 |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` 36 of 36 items pass in both modes at SS, TT and FF (worst setup +8.2 ps, hold +2.2 ps), but 64 nets had lost their wires (see Status); flow figures +5.4 ps setup at SS, +2.2 ps hold at FF | runs 24 and 25 |
 | Port registers, distance from the mean clock arrival | 30 ps at every corner | 27.5 ps at SS, 20.2 at TT, 16.2 at FF | run 24, `scripts/clock_report.tcl` |
 | SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 32.3 to 85.8 ps at SS (5 of 20 outside), 19.8 to 53.7 ps at FF | run 24, `scripts/clock_report.tcl` |
 | Static IR drop, densest 50 um tile | 3% per rail | 1.13% VDD, 1.07% VSS on the tile; worst point 1.14% and 1.47% (vectorless estimate) | run 24, `scripts/ir_tile.tcl` |
