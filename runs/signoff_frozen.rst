@@ -111,6 +111,37 @@ on 48 of 5,907 pins (``u_upd_port/write_row[4]`` first) in both modes. Not yet d
 ``g_bank[0].u_node_bank/u_node_decoder/_0954_/A2`` at 0.368 ns), 10 at TT and 13 at FF. Part
 of them sit on the nets that lost their wires; the rest wait for the next run.
 
+Run 26: the fixed ECO, checked in part
+--------------------------------------
+
+The ECO of commit 831fb00 was run on run 23's database into a scratch revision, ``make
+final`` wrote its GDS, and ``signoff run --only lock,lvs,parasitics,electrical,clocks`` and
+``--only lock,drc`` judged it (commit 96fd6f4's checks, ``-D rev=eco2`` with a scratch
+revision file). ``lvs`` now passes every item; its only miss was the pending row that no
+longer had anything under it, which was then removed::
+
+    FAIL  lvs          7 of 8 items passed, 458 s
+            fail pending/*: nothing fails under the pending row teulon_urpf:lvs: remove the row
+
+So the 64 opens and the 10 M2 shapes missing from the GDS both came from run 24's ECO.
+
+The ``drc`` run draws the same windows. When this record was written it had finished 85 of
+its 159 windows. Counting the markers of those 85 windows in both runs' reports:
+
+===========  ======  ======
+Rule         Run 25  Run 26
+===========  ======  ======
+V1.M2.EN.2   22,017  21
+M3.S.6       3,361   0
+M2.S.6       1,181   1
+M6.W.2       352     352
+===========  ======  ======
+
+So the patches that run 24's ECO dropped explain V1.M2.EN.2, M2.S.6 and M3.S.6, and M6.W.2
+is the grid's alone. The ``parasitics``, ``electrical`` and ``clocks`` checks of run 26 and
+its whole ``drc`` verdict had not reported when this session's work was landed, and no
+``routing`` check has run on the fixed database.
+
 Project checks on the same database
 -----------------------------------
 

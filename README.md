@@ -73,12 +73,13 @@ Open:
   parasitics before writing the database, the router's patches too (28,722 M2 minimum-area
   faults, corner-spacing faults on M2 to M7). Fixed in commit 831fb00: the swaps are made by
   odb on the unextracted routed database in a session of their own, which stops if a net
-  loses its wires. The whole run has not been repeated on the fixed database.
-- `lvs`: 10 M2 shapes of the database are missing from the GDS; not yet diagnosed.
+  loses its wires. On the fixed database (run 26, checked in part) `lvs` passes, the 10 M2
+  shapes that were missing from the GDS included, and the patch-related DRC markers nearly
+  vanish. The whole run has not been repeated on it.
 - `drc`: seven rules that stock blocks don't break. M6.W.2 (491 markers) comes from the
   power grid's M5 to M8 via stacks, whose M6 pads are as tall as the 1.6 um M8 straps, so the
-  grid must change, and every stage after it with it. V1.M2.EN.2, M2.S.6 and M3.S.6 match
-  the dropped patches (`runs/signoff_frozen.rst`).
+  grid must change, and every stage after it with it. V1.M2.EN.2, M2.S.6 and M3.S.6 came
+  from the dropped patches (`runs/signoff_frozen.rst`).
 - `clocks`: port skew 66.1 ps against 50 at SS (the early-clocked walker request
   registers), and clock slew 135.8 ps against 60 at TT on 48 pins of the update port; not
   yet diagnosed.
