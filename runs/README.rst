@@ -35,7 +35,8 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 22   24db482  8      global route  7.2       0.0       9.9            0         -    -           route_frozen.rst
 23   24db482  8      detail route  -24.2     -140.2    2.2            0         0    36,601      route_frozen.rst
 24   0990a92  8      route ECO     5.4       0.0       2.2            0         0    36,601      route_frozen.rst
-25   0990a92  8      sign-off      8.2       -         2.2            -         fail -           signoff_frozen.rst
+25   0990a92  8      sign-off      8.2       -         2.2            -         -    -           signoff_frozen.rst
+26   96fd6f4  8      lvs and drc   -         -         -              -         -    -           signoff_frozen.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -88,7 +89,9 @@ without touching the routing. Detailed routing spent most of its time in the cro
 cluster, not at the SRAM pin edges (``route_frozen.rst``). Run 25 is the first whole
 ``signoff`` run, on run 24's final layout; its slack is sign-off's own, and it failed on the
 wires and patches that run 24's ECO had dropped, on the grid's M6 pads and on clock skew and
-slew (``signoff_frozen.rst``).
+slew (``signoff_frozen.rst``). Run 26 checks in part the database that the fixed ECO of
+commit 831fb00 makes from run 23's routing: ``lvs`` passes, and of ``drc`` only the grid's
+M6.W.2 stays in quantity.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).
