@@ -36,7 +36,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 23   24db482  8      detail route  -24.2     -140.2    2.2            0         0    36,601      route_frozen.rst
 24   0990a92  8      route ECO     5.4       0.0       2.2            0         0    36,601      route_frozen.rst
 25   0990a92  8      sign-off      8.2       -         2.2            -         -    -           signoff_frozen.rst
-26   96fd6f4  8      lvs and drc   -         -         -              -         -    -           signoff_frozen.rst
+26   831fb00  8      lvs and drc   -         -         -              -         -    -           signoff_frozen.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,

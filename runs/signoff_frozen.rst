@@ -116,7 +116,7 @@ Run 26: the fixed ECO, checked in part
 
 The ECO of commit 831fb00 was run on run 23's database into a scratch revision, ``make
 final`` wrote its GDS, and ``signoff run --only lock,lvs,parasitics,electrical,clocks`` and
-``--only lock,drc`` judged it (commit 96fd6f4's checks, ``-D rev=eco2`` with a scratch
+``--only lock,drc`` judged it (``-D rev=eco2``, with a scratch
 revision file). ``lvs`` now passes every item; its only miss was the pending row that no
 longer had anything under it, which was then removed::
 
