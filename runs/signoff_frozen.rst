@@ -138,9 +138,11 @@ M6.W.2       352     352
 ===========  ======  ======
 
 So the patches that run 24's ECO dropped explain V1.M2.EN.2, M2.S.6 and M3.S.6, and M6.W.2
-is the grid's alone. The ``parasitics``, ``electrical`` and ``clocks`` checks of run 26 and
-its whole ``drc`` verdict had not reported when this session's work was landed, and no
-``routing`` check has run on the fixed database.
+is the grid's alone. ``parasitics`` passes on the fixed database (its pending row was then
+removed). ``electrical`` still finds 40 pins over the slew limit at SS, 10 at TT and 13 at
+FF, the same pins as in run 25, so those misses are not from the lost wires. The ``clocks``
+check of run 26 and its whole ``drc`` verdict had not reported when this session's work was
+landed, and no ``routing`` check has run on the fixed database.
 
 Project checks on the same database
 -----------------------------------

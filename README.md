@@ -73,7 +73,8 @@ Open:
   parasitics before writing the database, the router's patches too (28,722 M2 minimum-area
   faults, corner-spacing faults on M2 to M7). Fixed in commit 831fb00: the swaps are made by
   odb on the unextracted routed database in a session of their own, which stops if a net
-  loses its wires. On the fixed database (run 26, checked in part) `lvs` passes, the 10 M2
+  loses its wires. On the fixed database (run 26, checked in part) `lvs` and `parasitics`
+  pass, the 10 M2
   shapes that were missing from the GDS included, and the patch-related DRC markers nearly
   vanish. The whole run has not been repeated on it.
 - `drc`: seven rules that stock blocks don't break. M6.W.2 (491 markers) comes from the
@@ -83,8 +84,8 @@ Open:
 - `clocks`: port skew 66.1 ps against 50 at SS (the early-clocked walker request
   registers), and clock slew 135.8 ps against 60 at TT on 48 pins of the update port; not
   yet diagnosed.
-- `electrical`: 39 pins over the 0.32 ns slew limit at SS, some of them on the nets that lost
-  their wires.
+- `electrical`: 40 pins over the 0.32 ns slew limit at SS (0.368 ns worst), 10 at TT and 13
+  at FF, on the fixed database too (run 26).
 - `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
   proves equal to the synthesized one, which itself passes `rtl`; retried on this layout
   with the same result. `equiv` and `make rtl-synth` stand in.
