@@ -68,7 +68,7 @@ Closed:
 - CI (`make ci`) passed in a fresh clone at commit f7a8f76 with an empty HOME in 35 minutes.
 
 Open:
-- `lvs`, `routing`, `parasitics` and part of `electrical`: the route ECO of commit 0990a92
+- `lvs`, `routing` and `parasitics`: the route ECO of commit 0990a92
   lost the wires of the 64 nets on its 22 Vt-swapped cells, and since it extracted
   parasitics before writing the database, the router's patches too (28,722 M2 minimum-area
   faults, corner-spacing faults on M2 to M7). Fixed in commit 831fb00: the swaps are made by
