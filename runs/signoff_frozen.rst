@@ -55,8 +55,8 @@ What failed, and why
 --------------------
 
 **The route ECO dropped 64 nets' wires.** ``lvs`` (``opens: 64 of 65479 nets open``),
-``parasitics`` (``64 of 65262 loaded nets have no or partial parasitics``) and part of
-``electrical`` come from one fault. The ECO script of commit 0990a92 swapped the Vt of 22
+``parasitics`` (``64 of 65262 loaded nets have no or partial parasitics``) and the opens of
+``routing`` come from one fault. The ECO script of commit 0990a92 swapped the Vt of 22
 cells inside a session where the incremental global router was started, and the router
 destroyed the wires of every net on a swapped cell. A count of nets without wires gave 0 on
 the filled database and 64 on the ECO's. The ECO now runs in two sessions (commit 831fb00):
@@ -108,8 +108,9 @@ over, the walker request registers that the tree clocks early, such as
 on 48 of 5,907 pins (``u_upd_port/write_row[4]`` first) in both modes. Not yet diagnosed.
 
 **electrical**: 39 pins over the 0.32 ns slew limit at SS (worst
-``g_bank[0].u_node_bank/u_node_decoder/_0954_/A2`` at 0.368 ns), 10 at TT and 13 at FF. Part
-of them sit on the nets that lost their wires; the rest wait for the next run.
+``g_bank[0].u_node_bank/u_node_decoder/_0954_/A2`` at 0.368 ns), 10 at TT and 13 at FF. They
+were first taken to sit on the nets that lost their wires, but run 26 shows the same pins on
+the fixed database, so they need a repair of their own.
 
 Run 26: the fixed ECO, checked in part
 --------------------------------------
