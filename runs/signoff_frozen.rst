@@ -126,8 +126,8 @@ longer had anything under it, which was then removed::
 
 So the 64 opens and the 10 M2 shapes missing from the GDS both came from run 24's ECO.
 
-The ``drc`` run draws the same windows. When this record was written it had finished 85 of
-its 159 windows. Counting the markers of those 85 windows in both runs' reports:
+The ``drc`` run draws the same windows. Counting the markers of its first 85 windows in both
+runs' reports:
 
 ===========  ======  ======
 Rule         Run 25  Run 26
@@ -141,9 +141,14 @@ M6.W.2       352     352
 So the patches that run 24's ECO dropped explain V1.M2.EN.2, M2.S.6 and M3.S.6, and M6.W.2
 is the grid's alone. ``parasitics`` passes on the fixed database (its pending row was then
 removed). ``electrical`` still finds 40 pins over the slew limit at SS, 10 at TT and 13 at
-FF, the same pins as in run 25, so those misses are not from the lost wires. The ``clocks``
-check of run 26 and its whole ``drc`` verdict had not reported when this session's work was
-landed, and no ``routing`` check has run on the fixed database.
+FF, the same pins as in run 25, so those misses are not from the lost wires. On all 159
+windows ``drc`` fails only M6.W.2 now::
+
+    OPEN  drc          3 of 4 items passed, 2339 s
+            fail rule/M6.W.2: 491 of 'Max. vertical width of M6 : 640nm' at (113.16, 183.34) in teulon_urpf, ...
+
+The ``clocks`` check of run 26 had not reported when this session's work was landed, and no
+``routing`` check has run on the fixed database.
 
 Project checks on the same database
 -----------------------------------

@@ -32,7 +32,7 @@ the SRAMs' power are estimates.
 | Outline | 1.4:1, long side west | core 231.82 x 324.81 um (1.401:1), die 236.14 x 329.13 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
 | Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 20 |
-| DRC and LVS | no class of error beyond a stock block's | run 25 fails seven DRC rules and LVS (64 open nets); with the fixed ECO (run 26, in part) LVS passes and M6.W.2 of the grid remains | runs 25 and 26 |
+| DRC and LVS | no class of error beyond a stock block's | run 25 fails seven DRC rules and LVS (64 open nets); with the fixed ECO (run 26, in part) LVS passes and DRC fails only M6.W.2, from the grid | runs 25 and 26 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | bench `+test=workload` |
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
@@ -77,7 +77,7 @@ Open:
   pass, the 10 M2
   shapes that were missing from the GDS included, and the patch-related DRC markers nearly
   vanish. The whole run has not been repeated on it.
-- `drc`: seven rules that stock blocks don't break. M6.W.2 (491 markers) comes from the
+- `drc`: on the fixed database only M6.W.2 fails (run 26; run 25 failed seven rules). M6.W.2 (491 markers) comes from the
   power grid's M5 to M8 via stacks, whose M6 pads are as tall as the 1.6 um M8 straps, so the
   grid must change, and every stage after it with it. V1.M2.EN.2, M2.S.6 and M3.S.6 came
   from the dropped patches (`runs/signoff_frozen.rst`).
