@@ -45,6 +45,36 @@ clock_tree_synthesis -buf_list $buffers -root_buf BUFx24_ASAP7_75t_L \
   -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 write_db $build/cts/teulon_urpf_tree.odb
+
+# gated tree buffers beside their loads
+# The builder leaves the buffers of a gated tree on its H-tree points, up to
+# 80 um from their flops (u_upd_port/word_clk). They move to the centre of
+# their loads, from the leaves up, except the first one after the gate.
+set nets [lmap inst [[ord::get_db_block] getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? [[$inst findITerm GCLK] getNet] : [continue]}}]
+for {set index 0} {$index < [llength $nets]} {incr index} {
+  foreach iterm [[lindex $nets $index] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+set limit [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set centred 0
+foreach net [lreverse $nets] {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set parent [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  if {[string match ICG* [[$parent getMaster] getName]]} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [lrange [$iterm getAvgXY] 1 2] : [continue]}}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / double([llength $loads]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / double([llength $loads]))}]
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+    $driver setLocation $x $y
+    incr centred
+  }
+}
+puts "gated tree buffers centred: $centred"
 estimate_parasitics -placement
 
 # SRAM branch, early registers and leaf balance
@@ -403,8 +433,16 @@ read_sdc flow/constraints/func.sdc
 
 detailed_placement
 
-# scan chains along the leaves
-restitch_scan_chains $build/place/scan_chains.txt $build/cts/scan_chains.txt
+# scan chains along the leaves, early flops off the chain ends
+# An early flop at a chain end is a port register of scan_in or scan_out and
+# broke the port window by 66 ps (run 25).
+set early_flops {}
+foreach iterm [early_clock_inputs] {
+  foreach pin [clock_sinks_below $iterm] {
+    dict set early_flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+}
+restitch_scan_chains $build/place/scan_chains.txt $build/cts/scan_chains.txt 15 $early_flops
 estimate_parasitics -placement
 
 # clock figures after the tree

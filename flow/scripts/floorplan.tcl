@@ -18,7 +18,10 @@ link_design teulon_urpf
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the synthesized area
+# outline
+# The die and core are fixed numbers, so that a change of synthesis settings
+# can't move the outline that chip integration receives. They were sized for
+# 46% of the core at the frozen RTL's synthesized area, at an aspect of 1.4.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -33,13 +36,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.46
-set aspect 1.4
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set core_width 231.768
+set core_height 324.54
 
 # The margin is a whole number of sites and rows, so the rows and the M1/M2
 # rails stay on the die's own grid. It holds the pin shapes and their first
@@ -55,8 +55,9 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # macro rows
 set macro_master [[lindex $macros 0] getMaster]

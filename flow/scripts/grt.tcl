@@ -21,9 +21,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
 # layers
-# M8 and M9 carry only the power mesh.
+# M8 and M9 carry only the power mesh. M2 and M3 hold the pin access and
+# most of the short wires, and detailed routing of run 23 spent its hours
+# repairing them, so the global router leaves them more room.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.25
 
 # global route
 pin_access
@@ -96,8 +100,12 @@ if {$overflow > 0} {
 # Setup repair is bounded to a few passes, because the clock offsets are meant
 # to have paid for cycles A and B already, and a miss that sizing can't close
 # needs a clock or placement change instead.
+# Extracted slew on the long M5 runs out of the macro channels came out up to
+# 1.49 times the global-route estimate (run 25, 14 nets over 0.32 ns), mostly
+# from capacitance (0.23 fF/um extracted, 0.17 estimated). So slew is
+# repaired with 35% to spare and load with 25%.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 35 -cap_margin 25
 if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 5 -skip_last_gasp} message]} {
   puts "setup repair stopped: $message"
 }
@@ -113,7 +121,9 @@ report_corner_slack "global route repair"
 # Hold repair and the rerouting of the cells it touched take back part of the
 # setup repair (runs 16 and 18: about 30 ps), so setup is repaired once more on
 # the new routes, again bounded. Setup repair leaves hold alone by default.
+# Slew is repaired once more first, on the routes of the hold cells.
 global_route -start_incremental
+repair_design -slew_margin 35 -cap_margin 25
 if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 5 -skip_last_gasp} message]} {
   puts "second setup repair stopped: $message"
 }

@@ -66,9 +66,13 @@ foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
 }
 
 # The via pitches keep the V6 and V8 arrays within the deck's cut spacing.
+# A stack from M5 to M8 leaves a pad on M6 as tall as its cut array, and a
+# full array under a 1.6 um M8 strap breaks the 0.64 um M6 width limit. Eight
+# rows of cuts give 0.59 um pads. The stacks carry well under 0.1 mA each, so
+# the fewer cuts add no visible drop.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins

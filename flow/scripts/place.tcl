@@ -38,9 +38,11 @@ set_clock_latency -60 $early_pins
 puts "planned early clock pins: [llength $early_pins]"
 
 # global placement
-# The band holds about 15% cells, so a target density of 0.45 packs the logic
-# toward its nets without crowding the macro channels.
-global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+# The band holds about 15% cells. At a target density of 0.45 the crossbars
+# and walkers packed into one cluster that took most of detailed routing's
+# three hours (run 23), while the east half of the band stayed nearly empty.
+# A target of 0.38 spreads that cluster into the free band.
+global_placement -timing_driven -routability_driven -density 0.38 -pad_left 1 -pad_right 1
 
 # scan chains
 stitch_scan_chains $build/place/scan_chains.txt
@@ -51,7 +53,11 @@ write_db $build/place/teulon_urpf_global.odb
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+
+# Extracted routes came out slower than the placement estimate, and 40 pins
+# missed the 0.32 ns slew limit at SS after routing (run 25), so slew and
+# load are repaired with 20% to spare.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # detailed placement

@@ -36,15 +36,43 @@ define_process_corner -ext_model_index 0 X
 extract_both $build/eco/route.spef
 report_corner_slack "detailed route"
 
-# A routed database that meets timing passes through unchanged, and so does
-# one whose repair is switched off (ECO_REPAIR=0), for a sign-off run of the
-# routing as it stands.
-set met 1
+# A routed database whose repair is switched off (ECO_REPAIR=0) passes
+# through, for a sign-off run of the routing as it stands.
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "route eco: repair switched off (ECO_REPAIR=0), the routed database passes through"
   close [open $build/eco/vt_swaps.txt w]
   exit
 }
+
+# slew repair by Vt swap
+# The driver of each pin over the slew or load limit moves to the SLVT cell
+# of the same size. Every larger size is wider and would need legalization
+# and new wires, so sizing is left to the repairs before routing.
+report_check_types -max_slew -max_capacitance -violators > $build/eco/slew.rpt
+set slew_swaps {}
+set violators 0
+set stream [open $build/eco/slew.rpt]
+while {[gets $stream line] >= 0} {
+  if {![string match *VIOLATED* $line]} continue
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    error "route eco: unread line of the slew report: $line"
+  }
+  incr violators
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster]} continue
+    if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+      dict set slew_swaps [$inst getName] $faster
+    }
+  }
+}
+close $stream
+puts "route eco: $violators slew or load violations, [dict size $slew_swaps] drivers to move to SLVT"
+
+# A routed database that meets timing gets only the slew swaps.
+set met 1
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
@@ -54,8 +82,12 @@ foreach corner {slow fast} {
   }
 }
 if {$met} {
-  puts "route eco: timing met on the routed database, nothing to repair"
-  close [open $build/eco/vt_swaps.txt w]
+  puts "route eco: timing met on the routed database"
+  set swaps [open $build/eco/vt_swaps.txt w]
+  dict for {name master} $slew_swaps {
+    puts $swaps [list $name $master]
+  }
+  close $swaps
   exit
 }
 
@@ -108,6 +140,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[lindex [dict get $before $name] 0] ne $master} {
     puts $swaps [list $name $master]
+  } elseif {[dict exists $slew_swaps $name]} {
+    puts $swaps [list $name [dict get $slew_swaps $name]]
+    incr swapped
   }
 }
 close $swaps

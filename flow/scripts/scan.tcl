@@ -110,13 +110,60 @@ proc stitch_scan_chains {chain_file} {
   close $report
 }
 
+# An early-clocked flop at a chain end becomes a port register of scan_in or
+# scan_out, and a synchronizer's first stage must not end a chain. The
+# nearest flop allowed there takes the end.
+proc chain_ends {chain early} {
+  set last [expr {[llength $chain] - 1}]
+  for {set head 0} {$head < $last} {incr head} {
+    if {![dict exists $early [[lindex $chain $head] getName]]} break
+  }
+  set chain [linsert [lreplace $chain $head $head] 0 [lindex $chain $head]]
+  for {set tail $last} {$tail > 0} {incr tail -1} {
+    set name [[lindex $chain $tail] getName]
+    if {![dict exists $early $name] && ![string match *stage1* $name]} break
+  }
+  return [linsert [lreplace $chain $tail $tail] end [lindex $chain $tail]]
+}
+
+# Flops of one leaf in chain order, each hop at least min_hop long where the
+# leaf allows it. An abutting QN to SI link meets hold by only 13 to 15 ps at
+# FF, under the tree stage's margin, and took a delay cell on 1,790 links of
+# run 21's tree. Links of 5 um or more almost never need one.
+proc spread_leaf_order {insts min_hop} {
+  set order [list [lindex $insts 0]]
+  set left [lrange $insts 1 end]
+  while {[llength $left]} {
+    lassign [[lindex $order end] getLocation] x y
+    set near {}
+    set far {}
+    foreach inst $left {
+      lassign [$inst getLocation] u v
+      set distance [expr {abs($u - $x) + abs($v - $y)}]
+      if {$distance >= $min_hop} {
+        lappend near [list $distance $inst]
+      } else {
+        lappend far [list $distance $inst]
+      }
+    }
+    if {[llength $near]} {
+      set next [lindex [lsort -integer -index 0 $near] 0 1]
+    } else {
+      set next [lindex [lsort -integer -decreasing -index 0 $far] 0 1]
+    }
+    lappend order $next
+    set left [lsearch -all -inline -not -exact $left $next]
+  }
+  return $order
+}
+
 # Chains 0 to 14 are stitched again once the clock tree exists. Flops that
 # share a leaf net are clocked within a few ps of each other, so each leaf's
 # flops are linked in a row and the leaves follow the serpentine by their
 # centre. A link between neighbours on different leaves would otherwise see
 # their skew as hold and take delay buffers. Chain 15 keeps its order, and the
 # scan ports keep their buffers.
-proc restitch_scan_chains {old_file chain_file {count 15}} {
+proc restitch_scan_chains {old_file chain_file {count 15} {early {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stripe [expr {10 * $dbu}]
@@ -194,6 +241,7 @@ proc restitch_scan_chains {old_file chain_file {count 15}} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $sorted]] {
       lappend ordered [lindex $entry 2]
     }
+    set ordered [spread_leaf_order $ordered [expr {5 * $dbu}]]
     lappend keyed [list $band [expr {$band % 2 ? -int($x) : int($x)}] $ordered]
   }
   set ordered {}
@@ -218,10 +266,7 @@ proc restitch_scan_chains {old_file chain_file {count 15}} {
   set links 0
   set report [open $chain_file w]
   for {set index 0} {$index < $count} {incr index} {
-    set chain [lrange $ordered [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-    if {[string match *stage1* [[lindex $chain end] getName]]} {
-      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-    }
+    set chain [chain_ends [lrange $ordered [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]] $early]
     set previous [lindex $heads $index]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous

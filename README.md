@@ -29,7 +29,7 @@ the SRAMs' power are estimates.
 | Static IR drop, densest 50 um tile | 3% per rail | 1.13% VDD, 1.07% VSS on the tile; worst point 1.14% and 1.47% (vectorless estimate) | run 24, `scripts/ir_tile.tcl` |
 | Vt mix | SLVT <= 35% of cells | 18.4% of 62,545 cells in the final netlist | run 24, `scripts/vt_mix.py` |
 | Starting utilization | 46% | 45.94% (6,505 um2 cells, 28,090 um2 macros); 49% after routing and repair | runs 11 and 23 |
-| Outline | 1.4:1, long side west | core 231.82 x 324.81 um (1.401:1), die 236.14 x 329.13 um | run 11 |
+| Outline | 1.4:1, long side west | core 231.768 x 324.54 um (1.400:1), die 236.088 x 328.86 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
 | Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 20 |
 | DRC and LVS | no class of error beyond a stock block's | run 25 fails seven DRC rules and LVS (64 open nets); with the fixed ECO (run 26, in part) LVS passes and DRC fails only M6.W.2, from the grid | runs 25 and 26 |
