@@ -342,6 +342,9 @@ foreach master $sizes {
     }
     set input [dict get $move input]
     set margin [lindex [dict get $margins $index] 0]
+    if {![dict exists $move original_margin]} {
+      dict set moves $index original_margin $margin
+    }
     if {![dict exists $move best] || $margin > [lindex [dict get $move best] 0]} {
       dict set moves $index best [list $margin [$input getNet] \
         [expr {[dict get $move kind] eq "sram" ? [[$input getInst] getMaster] : "NULL"}]]
@@ -406,14 +409,82 @@ set skew_after [flop_skew]
 set port_after [port_distance]
 puts [format "clk flop skew at SS: %.1f ps before the moves, %.1f after" $skew_before $skew_after]
 puts [format "clk port registers from the mean: %.1f ps before the moves, %.1f after" $port_before $port_after]
-if {$port_after > $port_before} {
-  dict for {index move} $moves {
-    if {[dict get $move kind] eq "leaf"} {
-      apply_move $move [dict get $move original] NULL
+# Each leaf move that, with the others in place, leaves its group worse off
+# than before is undone on its own. Undoing them all together (runs 21 to 25)
+# also threw away the moves that helped.
+lassign [move_margins $moves $corners] mean margins
+set undone 0
+dict for {index move} $moves {
+  if {[dict get $move kind] ne "leaf"} continue
+  if {[lindex [dict get $margins $index] 0] < [dict get $move original_margin]} {
+    apply_move $move [dict get $move original] NULL
+    incr undone
+  }
+}
+puts "leaf moves undone: $undone"
+
+# port groups trimmed
+# A port group still outside its window after the moves is trimmed. An early
+# one gets BUFx2 delay stages ahead of its leaf buffer or clock gate, one at a
+# time while its mean offset at SS stays above 10 ps. A late one gets its
+# leaf buffer in SLVT. After the gated-tree buffers were centred, the 137
+# update-port registers below u_word_gate came out 36 to 62 ps early.
+proc group_offset {move corner} {
+  set mean [lindex [dict get [arrival_summary [flop_clock_pins]] $corner] 0]
+  set total 0.0
+  foreach pin [dict get $move observe] {
+    set total [expr {$total + $mean - [dict get [clock_arrivals $pin] $corner]}]
+  }
+  return [expr {$total / [llength [dict get $move observe]]}]
+}
+
+proc delay_input {input master name} {
+  set block [ord::get_db_block]
+  set net [$input getNet]
+  lassign [$input getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set stage [odb::dbNet_create $block ${name}_clk]
+  $stage setSigType CLOCK
+  $input disconnect
+  $input connect $stage
+  [$buffer findITerm Y] connect $stage
+  [$buffer findITerm A] connect $net
+}
+
+estimate_parasitics -placement
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set trims 0
+dict for {index move} $moves {
+  if {[dict get $move kind] ne "leaf"} continue
+  set margin [lindex [lindex [move_margins [dict create $index $move] $corners] 1] 1 0]
+  if {$margin >= 0} continue
+  set offset [group_offset $move slow]
+  set input [dict get $move input]
+  if {$offset > 0} {
+    set stages 0
+    while {$offset > 10 && $stages < 6} {
+      delay_input $input $delay_master clock_trim_${index}_$stages
+      set input [[[ord::get_db_block] findInst clock_trim_${index}_$stages] findITerm A]
+      incr stages
+      estimate_parasitics -placement
+      set offset [group_offset $move slow]
+    }
+    puts [format "clock trim %d: %d delay stages ahead of %s, mean offset %.1f ps at SS" \
+      $index $stages [[[dict get $move input] getInst] getName] $offset]
+    incr trims $stages
+  } else {
+    set inst [$input getInst]
+    if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster]} {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      estimate_parasitics -placement
+      puts [format "clock trim %d: %s in SLVT, mean offset %.1f ps at SS" $index [$inst getName] [group_offset $move slow]]
     }
   }
-  puts "leaf moves undone"
 }
+global_connect
+puts "clock trim stages: $trims"
 lassign [move_margins $moves $corners] mean margins
 dict for {index figures} $margins {
   set move [dict get $moves $index]
