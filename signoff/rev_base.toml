@@ -1,1 +1,4 @@
 # base revision
+
+[vars]
+design = "design.json"

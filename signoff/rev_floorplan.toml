@@ -1,2 +1,5 @@
 # Revision whose final database is the floorplan database of the base revision,
 # so that the rtl check reads the synthesized netlist (make rtl-synth).
+
+[vars]
+design = "design.json"

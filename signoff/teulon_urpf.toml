@@ -1,6 +1,6 @@
 include = ["signoff/teulon_urpf.limits.toml", "signoff/rev_$rev.toml", "signoff/power_sources.toml"]
 name = "teulon_urpf-$rev"
-design = "design.json"
+design = "$design"
 patience = 4
 
 [vars]
