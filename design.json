@@ -66,7 +66,8 @@
       "+test=core_reset +seed=2 +pclk_offset_ns=3.71",
       "+test=apb_reset",
       "+test=apb_reset +seed=3 +pclk_offset_ns=6.93",
-      "+test=apb"
+      "+test=apb",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/specification.rst",

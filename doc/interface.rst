@@ -215,3 +215,59 @@ unknown in the first capture cycle, because the SRAM was not enabled in the last
 cycle. Capture cycles can write the SRAMs, and every clock gate is open while ``scan_en`` is
 high, so a scan test ends with both resets and a reload of the tables, the modes and
 ``CONTROL``.
+
+Revisions
+---------
+
+The ports are the same in every revision. Revision ``eco1`` changes when a table write takes
+its bank and keeps ``res_valid`` low in reset, and ``eco2`` contains ``eco1`` and adds one
+register. The specification (section Revisions) gives the rules in full.
+
+Revision eco1
+~~~~~~~~~~~~~
+
+A held write waits while lookups ask for its bank, for 16 cycles at most. It takes the bank in
+the first cycle in which no lookup asks for it, or in its 16th cycle of waiting, counted from
+the cycle after its transfer edge. In that 16th cycle the write wins over a lookup that asks
+in the same cycle. ``upd_ready`` is low from the edge after the transfer until the edge after
+the write has taken its bank, so a write holds the update port for 1 to 16 cycles and writes
+can be accepted every 2 to 17 cycles. Where a lookup and a waiting write meet on one bank
+before the 16th cycle, the lookup takes the bank and the write waits. The register map is the
+base one.
+
+In ``eco1``, ``res_valid`` is low while the core is in reset, as given under Core reset. The
+base does not meet this in the first cycle of a core reset. There ``res_valid`` can be high
+at the third rising edge of ``clk`` after ``rst_n`` falls, once, with a complete result for a
+lookup in flight. The cluster must return no credit for it, because the credit count restarts
+at ``RESULT_CREDITS``, and drops it with the reset of its result queue and tag pool.
+
+Revision eco2
+~~~~~~~~~~~~~
+
+``eco2`` adds ``DEFAULT_PASS`` at a free address of the map. The other registers are as in
+the base. In the base and in ``eco1`` the address is unmapped, and an access to it ends with
+an error.
+
+==============  ============  ======  ========  ================================================
+Address         Name          Access  Reset     Content
+==============  ============  ======  ========  ================================================
+0x018           DEFAULT_PASS  RW      0         bits 7:0 default passes, saturating at 255,
+                                                bit 8 sticky flag, set by any default pass
+==============  ============  ======  ========  ================================================
+
+A default pass is a source check that passed only through a permitted default route, as
+defined in the specification. Each one adds one to bits 7:0 and sets bit 8. The count stops
+at 255, and further passes leave it there.
+
+A write to ``DEFAULT_PASS`` clears the count and the flag, whatever the data, and raises no
+error. A default pass in the same ``clk`` cycle as the clearing write is counted after the
+clear, so the register then reads 0x101. Only the core reset (``rst_n``) resets the register
+to 0, and ``presetn`` leaves it as it is. Like every access, one that reaches the core while it
+is in reset ends with an error.
+
+The count and the flag are ``clk`` registers in the core half of the register crossing, next
+to the refused counters, and cross to ``pclk`` only as read data. A read takes its value in the
+core's access cycle, at the third or fourth ``clk`` edge after the APB slave registers the
+access, and the value is held stable until ``apb_pready``. A clearing write takes effect at the
+end of the core's access cycle. Default passes counted after a read's access cycle and before a
+later clearing write's access cycle are cleared without having been read.

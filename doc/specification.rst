@@ -564,3 +564,119 @@ fourth ``clk`` edge after the APB slave registers the access (two synchronizer s
 access cycle), which is more than one ``pclk`` cycle after the access starts. ``cross_ack``
 toggles on that same edge and takes two ``pclk`` edges to synchronize, and ``apb_pready``
 rises at least two ``pclk`` cycles after the entry is written.
+
+Revisions
+---------
+
+Two functional revisions are built on the routed base layout. Each is applied by an ECO that
+may add or move at most 300 cells, so a revision adds a few flip-flops and gates and leaves
+everything else as it is. Revision ``eco1`` is made on the base, and ``eco2`` is made on
+``eco1`` and contains it. Where this section says nothing, a revision behaves as the base.
+
+Revision eco1, update yield
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base a pending table write takes its bank in the first cycle it asks, ahead of every
+lookup. In ``eco1`` lookups keep the bank, and the write takes it in the first cycle in which
+no lookup asks for the bank, or in its 16th cycle of waiting at the latest. The update port
+holds a 4-bit wait counter (``write_wait``) for this, and the grant of each of the 20 banks
+takes one more term:
+
+.. code-block:: text
+
+   write_grant[b] = write_request[b] & (~lookup_request[b] | write_overdue)
+   write_overdue  = (write_wait == 15)
+
+Here ``lookup_request[b]`` is high in a cycle where a lookup asks for bank ``b``. A lookup asks
+for a node bank in a cycle where some walker holds a valid request for that bank (cycle A),
+and for a result bank in a cycle where result fetch holds a pending source or destination
+read of that bank (R2), whether or not that read could be issued in the cycle.
+
+The write is transferred on edge 0. Its first cycle of waiting is the cycle that follows edge
+0, the first cycle in which ``write_request`` is high, and its n-th cycle of waiting is the
+cycle that follows edge n-1. The counter behaves as follows:
+
+* it is 0 after a core reset (``rst_n``) and while the core is in reset;
+* at the end of a cycle in which a write is pending and not granted, it counts up by one;
+* at the end of every other cycle it is cleared, so it is 0 while no write is pending (no
+  update held, a fence or a refused update held) and again after the granting cycle.
+
+The counter therefore reads n-1 in the n-th cycle of waiting, and ``write_overdue`` is high
+in the 16th. A write never waits longer, so the counter never wraps. In the 16th cycle the
+write wins even when a lookup asks for the bank in that cycle. That lookup is not granted and
+asks again in the next cycle. No write can be pending then, and a walker keeps its place in
+the age order while it waits, so the walker or result read that lost to the write is granted
+in the cycle after the 16th.
+
+With lookups asking for the bank in every cycle, a write transferred on edge 0 is granted in
+its 16th cycle of waiting and the SRAM is written at edge 16:
+
+==================  ==============  ============  ==================================
+Cycle of waiting    ``write_wait``  Bank granted  ``upd_ready``
+==================  ==============  ============  ==================================
+1 (after edge 0)    0               lookup        low
+2 to 15             1 to 14         lookup        low
+16 (after edge 15)  15              write         low
+after edge 16       0               lookup        high, next transfer on edge 17
+==================  ==============  ============  ==================================
+
+When the bank is free in the first cycle, the write is granted there and the update port
+behaves as in the base. In general a write granted in its n-th cycle of waiting holds the
+update port for n cycles, and ``upd_ready`` is high from the cycle after the grant. A core
+reset drops a waiting write as in the base.
+
+A lookup thus loses a bank to a write in at most one cycle for each write, the 16th, and
+lookups sharing no bank with the write lose nothing. Update throughput falls from one write
+every 2 cycles to one every 17 cycles at worst, when every write goes to a bank that lookups
+ask for in each cycle. The node banks are busy in about a quarter of the cycles under the
+sustained workload, so we expect most writes to find their bank free within a cycle or two.
+Writes are still done one at a time and in the order of their transfers, and a fence still
+waits for the write before it, so the table rewrite procedure of the base is unchanged. A
+lookup that starts after a write's transfer can read the old word for up to 15 cycles longer
+than in the base.
+
+``eco1`` also gates ``res_valid`` with the core reset, as the interface specification (Core
+reset) requires. In the base, ``res_valid`` is a register with a synchronous reset and no gate,
+so it still holds the last cycle's send in the first cycle of a core reset. ``eco1`` ANDs it
+with the inverse of the internal reset, as for ``req_ready`` and ``upd_ready``, and the result
+that was about to leave is dropped with the other lookups in flight. The last stage of the
+core reset synchronizer then also reaches ``res_valid``, a path with the same output budget as
+its path to ``req_ready``.
+
+The base keeps this as a known erratum. There the cluster can see ``res_valid`` high at the
+third rising edge of ``clk`` after ``rst_n`` falls, once only, with a complete result word for
+a lookup that was in flight. The slice took the credit for it before the reset and restarts
+its count at ``RESULT_CREDITS`` regardless, so the cluster must return no credit for that
+word after the reset. A cluster that holds its result queue and tag pool in reset with the
+slice drops or clears the word and needs nothing more. A cluster that passes the word on
+gives software one result for a lookup that the reset should have dropped, and software must
+tolerate it.
+
+Revision eco2, default-route telemetry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco2`` counts the source checks that passed only through a permitted default route. It adds
+a sticky flag and an 8-bit saturating count, both in the register ``DEFAULT_PASS`` of the
+interface specification (section Revisions), to ``eco1``.
+
+A result is a default pass when all of these hold:
+
+* the request was not refused;
+* the mode of its ingress interface is 2 (``loose_default``);
+* the source walk ended with a result whose adjacency is not null;
+* that result came from a root entry with its ``default`` bit set (the /0 route expanded into
+  the root).
+
+This is the default-pass term that the verdict unit already forms in V1. The verdict code of a
+default pass is 0 (forward), 4 (dst_null) or 5 (dst_miss), since the source rules pass and
+the destination rules still apply. A source result of a more specific prefix is never a
+default pass, even if its adjacency equals the default route's. In mode 1 (``loose``) the same
+source gives verdict 3 (src_default), and in mode 0 (``off``) the source is not checked, so
+neither counts.
+
+Each default pass adds one to the count and sets the flag at the end of cycle V2 of its
+result. That is the edge on which ``res_valid`` rises for the result when it leaves at once.
+A result that waits in the output queue for a credit has already been counted. The count
+stops at 255 and the flag stays set until software clears both. Both are registers of
+``clk`` in the core half of the register crossing (``u_core_regs``) and are reset by the
+core reset.

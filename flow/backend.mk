@@ -32,12 +32,15 @@ $(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf_routed.odb 
 	$(OPENROAD) -log $(@D)/fill.log flow/scripts/fill.tcl
 
 # timing repair on the routed database, with extracted parasitics
+# A functional revision makes this database by its own ECO (flow/eco.mk).
 eco: $(FLOW_BUILD)/eco/teulon_urpf.odb
 
+ifeq ($(REVISION_PATCHES),)
 $(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/slack.tcl
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/eco.log flow/scripts/route_eco.tcl
 	$(OPENROAD) -log $(@D)/eco_apply.log flow/scripts/route_eco_apply.tcl
+endif
 
 # final database and GDS
 final: $(FLOW_BUILD)/final/teulon_urpf.gds

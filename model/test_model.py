@@ -297,6 +297,47 @@ def test_verdict_rules():
     assert tm.verdict(1, hit, hit, refused=True)[:2] == (tm.REFUSED, 0)
 
 
+# Revisions
+
+def test_write_grant_cycle():
+    busy = [True] * 40
+    assert tm.write_grant_cycle(busy) == 1
+    assert tm.write_grant_cycle(busy, "eco1") == 16
+    assert tm.write_grant_cycle(busy, "eco2") == 16
+    assert tm.write_grant_cycle([], "eco1") == 1
+    assert tm.write_grant_cycle([True, True, False, True], "eco1") == 3
+    assert tm.write_grant_cycle([True] * 14 + [False], "eco1") == 15
+    assert tm.write_grant_cycle([True] * 15, "eco1") == 16
+
+
+def test_register_maps():
+    assert tm.DEFAULT_PASS_ADDRESS not in tm.register_map()
+    assert tm.register_map("eco1") == tm.register_map()
+    assert tm.register_map("eco2")[0x018] == "DEFAULT_PASS"
+    try:
+        tm.register_map("eco3")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("unknown revision accepted")
+
+
+def test_default_pass_register():
+    default = tm.WalkResult(True, True, 0x77, 1, None)
+    hit = tm.WalkResult(True, False, 0x1234, 2, None)
+    passes = [tm.verdict(mode, default, hit)[2] for mode in (0, 1, 2, 2)]
+    assert passes == [False, False, True, True]
+    assert tm.default_pass_reading(passes) is None
+    assert tm.default_pass_reading(passes, "eco2") == 0x102
+    assert tm.default_pass_reading([True] * 300, "eco2") == 0x1FF
+    register = tm.DefaultPassRegister()
+    register.cycle(default_pass=True)
+    register.cycle(default_pass=True, clear=True)
+    assert register.read() == 0x101
+    register.cycle(clear=True)
+    assert register.read() == 0
+
+
 # Committed files against the generator
 
 def test_files_match_generator():

@@ -484,6 +484,94 @@ def verdict(mode, source, destination, refused=False):
     return FORWARD, destination_adjacency, default_pass
 
 
+# Revisions
+# eco1 lets lookups keep a bank while a write waits, up to its 16th cycle, and
+# eco2 adds the DEFAULT_PASS register on top of eco1. Lookups and verdicts are
+# the same in every revision.
+
+REVISIONS = ("base", "eco1", "eco2")
+WRITE_WAIT_CYCLES = 16
+DEFAULT_PASS_ADDRESS = 0x018
+DEFAULT_PASS_LIMIT = 255
+
+BASE_REGISTERS = {
+    0x000: "ID",
+    0x004: "CONFIG",
+    0x008: "STATUS",
+    0x00C: "REQ_REFUSED",
+    0x010: "UPD_REFUSED",
+    0x014: "CONTROL",
+}
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError("unknown revision %r, expected one of %s" % (revision, ", ".join(REVISIONS)))
+
+
+def write_grant_cycle(lookup_asks, revision="base"):
+    """Cycle of waiting in which a held write takes its bank.
+
+    The first cycle of waiting is the one after the update's transfer edge.
+    lookup_asks[n - 1] is true when a lookup asks for the write's bank in the
+    n-th cycle; cycles past the end of the list have no lookup.
+    """
+    check_revision(revision)
+    if revision == "base":
+        return 1
+    for cycle in range(1, WRITE_WAIT_CYCLES):
+        if cycle > len(lookup_asks) or not lookup_asks[cycle - 1]:
+            return cycle
+    return WRITE_WAIT_CYCLES
+
+
+def register_map(revision="base"):
+    """Register names by byte address, the mode table aside."""
+    check_revision(revision)
+    registers = dict(BASE_REGISTERS)
+    if revision == "eco2":
+        registers[DEFAULT_PASS_ADDRESS] = "DEFAULT_PASS"
+    return registers
+
+
+class DefaultPassRegister:
+    """DEFAULT_PASS of eco2: a sticky flag in bit 8 and a saturating count in bits 7:0."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.seen = False
+        self.count = 0
+
+    def cycle(self, default_pass=False, clear=False):
+        """One clk cycle. A pass in the cycle of a clearing write counts after the clear."""
+        if clear:
+            self.reset()
+        if default_pass:
+            self.seen = True
+            self.count = min(self.count + 1, DEFAULT_PASS_LIMIT)
+
+    def read(self):
+        return int(self.seen) << 8 | self.count
+
+
+def default_pass_reading(passes, revision="base"):
+    """DEFAULT_PASS after a run of default-pass terms from a core reset on.
+
+    passes holds one default-pass term for each result, as verdict() returns
+    it. Revisions without the register give None, since its address then ends
+    with an error.
+    """
+    check_revision(revision)
+    if DEFAULT_PASS_ADDRESS not in register_map(revision):
+        return None
+    register = DefaultPassRegister()
+    for default_pass in passes:
+        register.cycle(default_pass)
+    return register.read()
+
+
 # Random-prefix table of the sustained workload
 
 class Random:

@@ -541,7 +541,7 @@ module tb_teulon_urpf;
 
   always @(posedge clk) begin
     cycle++;
-    core_in_reset = !sync_2;
+    core_in_reset = !sync_2 && !scan_mode;
     sync_2 = sync_1;
     sync_1 = rst_n;
     if (cycle > max_cycles) begin
@@ -2225,6 +2225,118 @@ module tb_teulon_urpf;
     apb_expect(ADDR_STATUS, 32'd0, "STATUS when idle");
   endtask
 
+  // Root word 300 holds the IPv4 root entries 1200 to 1203 (75.0.0.0/10), whose results
+  // are lanes 0 to 3 of result word 700. Lane 3 carries the null adjacency.
+  task automatic load_root_word();
+    logic [127:0] root_word;
+    logic [127:0] result_word;
+    root_word = '0;
+    result_word = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      root_word[32 * lane +: 32] = {4'd0, 1'b0, 1'b1, 10'd700, 3'(lane), 13'd0};
+      result_word[21 * lane +: 21] = lane == 3 ? 21'd0 : 21'h0B0000 | 21'(lane);
+    end
+    write_node(300, root_word);
+    write_result(700, result_word);
+  endtask
+
+  function automatic logic [255:0] root_word_record(input int source_lane, input int destination_lane);
+    logic [255:0] record = '0;
+    record[255:224] = {12'(1200 + source_lane), 20'($urandom)};
+    record[191:160] = {12'(1200 + destination_lane), 20'($urandom)};
+    return record;
+  endfunction
+
+  // Lookups on three interfaces while rst_n is low for 150 edges, with an update and
+  // an ID read offered in the middle of the pulse. When the core does reset, the
+  // first accesses after it and software's restart go in before the traffic ends.
+  task automatic core_reset_under_traffic(output bit read_error, output logic [31:0] read_data);
+    bit abandoned;
+    fork
+      for (int i = 0; i < 60; i++)
+        send_request(root_word_record(i % 4, (i / 4) % 4), 1 + i % 3 * 8, 11'd0, 1'b1);
+      begin
+        wait_cycles(20);
+        leave_clk_edge();
+        rst_n = 1'b0;
+        wait_cycles(150);
+        leave_clk_edge();
+        rst_n = 1'b1;
+        if (!scan_mode) begin
+          wait_core_out_of_reset();
+          apb_start_now = 1'b1;
+          apb_expect(ADDR_CONTROL, 32'd0, "CONTROL in the first pclk cycle after a core reset");
+          apb_expect(ADDR_REQ_REFUSED, 32'd0, "REQ_REFUSED after a core reset");
+          apb_expect(ADDR_UPD_REFUSED, 32'd0, "UPD_REFUSED after a core reset");
+          apb_expect(ADDR_MODE + 12'(4 * 9), 32'd1, "MODE[9] after a core reset");
+          restore_after_core_reset();
+        end
+      end
+      begin
+        wait_cycles(60);
+        fork
+          send_update(OP_WRITE, 5'd2, 8'd40, 128'h5CA4);
+          apb_access(1'b0, ADDR_ID, 32'd0, read_data, read_error, abandoned);
+        join
+      end
+    join
+  endtask
+
+  // scan_mode holds the core reset inactive, so rst_n then leaves lookups, counters,
+  // modes and CONTROL alone, and the ports keep working. The same pulse is then
+  // given with scan_mode low.
+  task automatic test_scan_reset();
+    logic [31:0] rdata;
+    bit          error;
+    int          resets;
+    for (int i = 0; i < 256; i++)
+      mode_file[i] = 4'd1;
+    mode_file[9] = 4'd2;
+    mode_file[17] = 4'd0;
+    load_root_word();
+    restore_modes();
+    apb_write(ADDR_CONTROL, 32'd1);
+    apb_write(ADDR_REQ_REFUSED, 32'd0);
+    apb_write(ADDR_UPD_REFUSED, 32'd0);
+    send_request(root_word_record(0, 1), 1, 11'h010, 1'b0);
+    send_update(3'd4, 5'd0, 8'd0, 128'd0);
+    drain(2000);
+
+    // scan_mode high
+    wait_cycles(3);
+    scan_mode = 1'b1;
+    resets = reset_count;
+    core_reset_under_traffic(error, rdata);
+    drain(2000);
+    if (reset_count != resets)
+      fail("core reset seen with scan_mode high");
+    if (error || rdata != ID_VALUE)
+      fail($sformatf("ID read with rst_n low and scan_mode high returned %h, error %0d", rdata,
+                     error));
+    apb_expect(ADDR_CONTROL, 32'd1, "CONTROL after rst_n with scan_mode high");
+    apb_expect(ADDR_REQ_REFUSED, 32'd1, "REQ_REFUSED after rst_n with scan_mode high");
+    apb_expect(ADDR_UPD_REFUSED, 32'd1, "UPD_REFUSED after rst_n with scan_mode high");
+    apb_expect(ADDR_MODE + 12'(4 * 9), 32'd2, "MODE[9] after rst_n with scan_mode high");
+    apb_expect(ADDR_MODE + 12'(4 * 17), 32'd0, "MODE[17] after rst_n with scan_mode high");
+    wait_cycles(3);
+    scan_mode = 1'b0;
+
+    // scan_mode low
+    resets = reset_count;
+    core_reset_under_traffic(error, rdata);
+    drain(2000);
+    if (reset_count != resets + 1)
+      fail("core reset not seen with scan_mode low");
+    if (!error)
+      fail("ID read with rst_n low and scan_mode low ended without an error");
+    if (update_cycle != first_edge_after_reset)
+      fail($sformatf("update offered during the reset went in at cycle %0d, first edge out of reset %0d",
+                     update_cycle, first_edge_after_reset));
+    for (int i = 0; i < 16; i++)
+      send_request(root_word_record(i % 4, i / 4), 1 + i % 3 * 8, 11'd0, 1'b1);
+    drain(2000);
+  endtask
+
   // top sequence
 
   initial begin
@@ -2365,6 +2477,7 @@ module tb_teulon_urpf;
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       "apb":        test_apb();
+      "scan_reset": test_scan_reset();
       default:      fail({"unknown test ", test_name});
     endcase
 

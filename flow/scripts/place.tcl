@@ -50,6 +50,14 @@ repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 write_db $build/place/teulon_urpf_global.odb
 
+# CI stops here, with the scan chains stitched, and checks this database.
+if {[info exists ::env(PLACE_GLOBAL_ONLY)]} {
+  global_connect
+  write_db $build/place/teulon_urpf_global.odb
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build/place/teulon_urpf_global.v
+  exit
+}
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

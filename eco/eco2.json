@@ -1,0 +1,93 @@
+{
+  "top": "teulon_urpf",
+  "files": [
+    "build/eco2/rtl/teulon_pkg.sv",
+    "build/eco2/rtl/clock_gate.sv",
+    "build/eco2/rtl/sync_2ff.sv",
+    "build/eco2/rtl/reset_sync.sv",
+    "build/eco2/rtl/sram_256x128.sv",
+    "build/eco2/rtl/node_decoder.sv",
+    "build/eco2/rtl/node_bank.sv",
+    "build/eco2/rtl/req_xbar.sv",
+    "build/eco2/rtl/rsp_xbar.sv",
+    "build/eco2/rtl/trie_walker.sv",
+    "build/eco2/rtl/walk_slot.sv",
+    "build/eco2/rtl/req_intake.sv",
+    "build/eco2/rtl/result_fetch.sv",
+    "build/eco2/rtl/verdict.sv",
+    "build/eco2/rtl/upd_port.sv",
+    "build/eco2/rtl/apb_regs.sv",
+    "build/eco2/rtl/core_regs.sv",
+    "build/eco2/rtl/teulon_urpf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_teulon_urpf",
+    "files": [
+      "build/eco2/tb/tb_teulon_urpf.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=directed",
+      "+test=rewrite",
+      "+test=fence",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=core_reset +seed=2 +pclk_offset_ns=3.71",
+      "+test=apb_reset",
+      "+test=apb_reset +seed=3 +pclk_offset_ns=6.93",
+      "+test=apb",
+      "+test=default_pass+update_yield+scan_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/teulon_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "ipv4_cycles_per_pair_at_12_slots",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
