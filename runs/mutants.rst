@@ -94,3 +94,33 @@ A ``presetn`` pulse of only two ``pclk`` edges can let the core half leave reset
 APB side has cleared its toggle, so the core repeats the last access (a counter clear was seen
 to repeat in a scratch bench). The interface now requires ``presetn`` low for at least three
 ``pclk`` edges, and the bench keeps to that. The RTL is unchanged.
+
+Draw 15 and the scan_reset run
+------------------------------
+
+Draw 15 holds the ``~scan_mode`` term of the crossing reset (``u_crossing_reset``) at 0, so
+the core half of the register crossing is never reset. It is the same survivor as the first
+one listed above. With ``scan_mode`` high the design holds that reset inactive as well, so no
+run with ``scan_mode`` high can tell the two apart. With ``scan_mode`` low the mutant differs
+only as described above: one extra read of ``ID`` after a ``presetn`` pulse that follows an
+odd number of accesses, and the outcome of an access cut by ``presetn``, which the interface
+leaves free. Only a ``presetn`` pulse shorter than the three ``pclk`` edges that the interface
+requires would make the design repeat the last access and the mutant not, so no legal port
+test can catch it.
+
+The new run ``scan_reset`` tests what the specification says of ``scan_mode`` for the core
+reset instead: with it high, ``rst_n`` resets nothing, and with it low the same pulse resets
+the core. Those checks pass. The run also keeps lookups in flight across the reset, and there
+it found a real erratum of the frozen base RTL: ``res_valid`` can be high in the first cycle
+of a core reset, where the interface (Core reset) requires it low. ``res_valid`` is a
+register with a synchronous reset and, unlike ``req_ready`` and ``upd_ready``, no gate with
+the reset copy. The committed ``core_reset`` seeds pass only because no result leaves in that
+cycle; ``+test=core_reset +seed=4`` fails the same way. The run stays in the base bench as a
+listed miss, and revision ``eco1`` gates ``res_valid`` (its bench passes ``scan_reset``).
+
+Coverage and mutants need every run to pass with no mutant on, so on the base both now stop
+at ``scan_reset`` and are listed with it. A scratch run of the same checks with
+``scan_reset`` left out of the base bench (``--only lock,design,bench,coverage,mutants`` on 4
+threads, this session's RTL and bench) passed coverage (3 of 3 items) and mutants (2 of 2
+items, 562 s) with draw 15 again the only survivor, and gave the same bench figures (IPv4
+2.69 and IPv6 5.36 cycles per pair, latencies 30 and 58 cycles, trie step 4 cycles).
