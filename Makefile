@@ -4,13 +4,14 @@ NUM_CORES ?= 8
 REV ?= base
 SIGNOFF_CONFIG := signoff/teulon_urpf.toml
 
-.PHONY: all test ci model cases bench mutants coverage early checks signoff rtl-synth clean
+.PHONY: all test ci model cases bench revision-bench mutants coverage early checks signoff rtl-synth clean
 
 all: place
 
 include flow/flow.mk
 include flow/backend.mk
 include flow/ir.mk
+include flow/eco.mk
 
 # reference model and test cases
 model:
@@ -22,6 +23,10 @@ cases:
 # testbench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# testbench on a functional revision, REV=eco1 or REV=eco2
+revision-bench: revision
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --only lock,design,bench --out build/signoff/$(REV)-bench -j $(NUM_CORES)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants

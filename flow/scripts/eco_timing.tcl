@@ -1,0 +1,45 @@
+# Teulon-URPF functional ECO: timing on extracted parasitics at the slow and fast corners
+
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(NUM_CORES)
+source [file dirname [info script]]/slack.tcl
+
+# This session never writes the database, because extraction before
+# write_db drops the router's patches.
+read_db $build/eco/teulon_urpf.odb
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::scan_free 1
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/eco/eco.spef
+read_spef -corner slow $build/eco/eco.spef
+read_spef -corner fast $build/eco/eco.spef
+report_corner_slack "functional eco"
+
+# paths through the new cells
+set new_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match "$::env(ECO_REVISION)_*" $name] || [string match "$::env(ECO_REVISION)_FILL_*" $name]} continue
+  set cell [sta::find_instance $name]
+  if {$cell ne "NULL" && $cell ne ""} {
+    lappend new_pins {*}[get_pins -of_objects $cell]
+  }
+}
+puts "functional eco: [llength $new_pins] pins on the new cells"
+if {[llength $new_pins]} {
+  report_checks -path_delay max -scenes slow -through $new_pins -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes fast -through $new_pins -format full_clock_expanded -digits 1
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
