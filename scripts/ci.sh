@@ -1,9 +1,10 @@
 #!/bin/bash
-# Continuous integration: model, bench, mutants, own checks and the flow
-# through placement with its early sign-off. Prints one line per step.
+# Continuous integration: model, bench, mutants, the revisions' benches, own
+# checks and the flow through global placement with its early sign-off.
+# Prints one line per step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-NUM_CORES=${NUM_CORES:-8}
+NUM_CORES=${NUM_CORES:-7}
 log=build/ci
 mkdir -p "$log"
 passed=0
@@ -59,16 +60,42 @@ step cases python3 model/make_cases.py --check
 step xcheck_bad fails_with "XCHECK FAIL" scripts/reset_xcheck.sh tests/cases/bad/unreset_ready.v build/ci/xcheck_bad
 step vt_mix_bad fails_with "vt_mix FAIL: SLVT 50.00%" python3 scripts/vt_mix.py tests/cases/bad/slvt_heavy.v
 
-# bench and mutants on the RTL
-step signoff_function signoff_only build/signoff/ci lock,design,bench,coverage,mutants
+# The flow through global placement runs beside the bench, on its own half
+# of the cores, and reports its steps when both are done.
+flow_branch() {
+  step flow make -s place-global NUM_CORES="$NUM_CORES"
+  step early signoff run signoff/teulon_urpf.toml --early build/base/place/teulon_urpf_global.odb --out build/signoff/ci-early -j "$NUM_CORES"
+  step floorplan python3 scripts/check_floorplan.py build/base/place/teulon_urpf_global.odb
+  step floorplan_bad bad_floorplan
+  step scan_shift scripts/scan_shift.sh build/base/place/teulon_urpf_global.v build/base/place/scan_chains.txt build/ci/scan_shift
+  step vt_mix python3 scripts/vt_mix.py build/base/synth/teulon_urpf.v
+  step xcheck scripts/reset_xcheck.sh build/base/synth/teulon_urpf.v build/ci/xcheck
+  echo "$passed $failed ${failures[*]}" > "$log/flow.counts"
+}
+passed_before=$passed
+failed_before=$failed
+failures_before=("${failures[@]}")
+flow_branch > "$log/flow.out" 2>&1 &
+flow_pid=$!
 
-# flow through placement, early sign-off and own checks on it
-step flow make -s place NUM_CORES="$NUM_CORES"
-step early signoff run signoff/teulon_urpf.toml --early build/base/place/teulon_urpf.odb --out build/signoff/ci-early -j "$NUM_CORES"
-step floorplan python3 scripts/check_floorplan.py build/base/place/teulon_urpf.odb
-step floorplan_bad bad_floorplan
-step vt_mix python3 scripts/vt_mix.py build/base/synth/teulon_urpf.v
-step xcheck scripts/reset_xcheck.sh build/base/synth/teulon_urpf.v build/ci/xcheck
+# bench and mutants on the RTL, and the benches of the functional revisions
+step signoff_function signoff_only build/signoff/ci lock,design,bench,coverage,mutants
+step eco1_bench make -s revision-bench REV=eco1 NUM_CORES="$NUM_CORES"
+step eco2_bench make -s revision-bench REV=eco2 NUM_CORES="$NUM_CORES"
+
+wait "$flow_pid" || true
+cat "$log/flow.out"
+if [ -s "$log/flow.counts" ]; then
+  read -r flow_passed flow_failed flow_failures < "$log/flow.counts"
+  passed=$((passed + flow_passed - passed_before))
+  failed=$((failed + flow_failed - failed_before))
+  for name in $flow_failures; do
+    [[ " ${failures_before[*]} " == *" $name "* ]] || failures+=("$name")
+  done
+else
+  failed=$((failed + 1))
+  failures+=("flow_branch")
+fi
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -22,7 +22,7 @@ own() {
 
 make final views NUM_CORES="$NUM_CORES" || { echo "signoff: the flow did not reach GDS"; exit 1; }
 
-signoff run signoff/teulon_urpf.toml -j "$NUM_CORES"
+signoff run signoff/teulon_urpf.toml --record -j "$NUM_CORES"
 verdict=$?
 
 own floorplan python3 scripts/check_floorplan.py build/base/place/teulon_urpf.odb
