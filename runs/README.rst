@@ -37,6 +37,9 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 24   0990a92  8      route ECO     5.4       0.0       2.2            0         0    36,601      route_frozen.rst
 25   0990a92  8      sign-off      8.2       -         2.2            -         -    -           signoff_frozen.rst
 26   831fb00  8      lvs and drc   -         -         -              -         -    -           signoff_frozen.rst
+27   4f3f33e  8      placement     18.2      0.0       -              -         -    35,695      closure_rebuild.rst
+28   ad60f31  8      tree          -18.6     -18.6     7.9            -         -    36,569      closure_rebuild.rst
+29   ad60f31  8      global route  -3.4      -7.1      2.1            0         -    -           closure_rebuild.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -92,6 +95,13 @@ wires and patches that run 24's ECO had dropped, on the grid's M6 pads and on cl
 slew (``signoff_frozen.rst``). Run 26 checks in part the database that the fixed ECO of
 commit 831fb00 makes from run 23's routing: ``lvs`` passes, and of ``drc`` only the grid's
 M6.W.2 stays in quantity.
+
+Runs 27 to 30 rebuild the frozen RTL from the floorplan on with the fixes for run 25's
+failures: a grid whose M6 pads meet M6.W.2, the outline as fixed numbers, placement at a
+target density of 0.38, slew margins at placement and global route, and the tree's fixes for
+port skew, clock slew and scan hold cells (``closure_rebuild.rst``). Run 27 includes the new
+grid's drop, measured before placement on run 24's routing. Run 30 is detailed routing on 10
+threads; its first pass left 23,923 violations (run 23: 28,813) after 51 minutes.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

@@ -24,15 +24,15 @@ the SRAMs' power are estimates.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` 36 of 36 items pass in both modes at SS, TT and FF (worst setup +8.2 ps, hold +2.2 ps), but 64 nets had lost their wires (see Status); flow figures +5.4 ps setup at SS, +2.2 ps hold at FF | runs 24 and 25 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 27.5 ps at SS, 20.2 at TT, 16.2 at FF | run 24, `scripts/clock_report.tcl` |
-| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 32.3 to 85.8 ps at SS (5 of 20 outside), 19.8 to 53.7 ps at FF | run 24, `scripts/clock_report.tcl` |
-| Static IR drop, densest 50 um tile | 3% per rail | 1.13% VDD, 1.07% VSS on the tile; worst point 1.14% and 1.47% (vectorless estimate) | run 24, `scripts/ir_tile.tcl` |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 27.5 ps at SS, 20.2 at TT, 16.2 at FF (run 24, routed); 50.5 ps at SS on run 28's tree (placement estimate) | runs 24 and 28, `scripts/clock_report.tcl` |
+| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 32.3 to 85.8 ps at SS (5 of 20 outside), 19.8 to 53.7 ps at FF (run 24, routed); 21.3 to 68.6 ps at SS, 5 of 20 outside (run 28's tree, estimate) | runs 24 and 28, `scripts/clock_report.tcl` |
+| Static IR drop, densest 50 um tile | 3% per rail | run 27's grid: 1.27% VDD, 1.22% VSS on the tile, worst point 1.30% and 1.75% (on run 24's routing; vectorless estimate); run 24's grid: 1.13% and 1.07% | runs 24 and 27, `scripts/ir_tile.tcl` |
 | Vt mix | SLVT <= 35% of cells | 18.4% of 62,545 cells in the final netlist | run 24, `scripts/vt_mix.py` |
 | Starting utilization | 46% | 45.94% (6,505 um2 cells, 28,090 um2 macros); 49% after routing and repair | runs 11 and 23 |
 | Outline | 1.4:1, long side west | core 231.768 x 324.54 um (1.400:1), die 236.088 x 328.86 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
 | Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 20 |
-| DRC and LVS | no class of error beyond a stock block's | run 25 fails seven DRC rules and LVS (64 open nets); with the fixed ECO (run 26, in part) LVS passes and DRC fails only M6.W.2, from the grid | runs 25 and 26 |
+| DRC and LVS | no class of error beyond a stock block's | run 25 fails seven DRC rules and LVS (64 open nets); with the fixed ECO (run 26, in part) LVS passes and DRC fails only M6.W.2, from the grid, which run 27's grid removes (0 of 6,144 M6 pads over 0.64 um; not yet judged by `drc`) | runs 25 to 27 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | bench `+test=workload` |
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
@@ -42,59 +42,65 @@ the SRAMs' power are estimates.
 
 ## Status
 
-The design is **not signed off**. The first whole `signoff` run on a routed layout (run 25)
-ended SIGNOFF FAIL (failed: routing, drc, lvs, parasitics, clocks, electrical; open: rtl).
+The design is **not signed off**. The last whole `signoff` run on a routed layout (run 25,
+on run 24's layout) ended SIGNOFF FAIL (failed: routing, drc, lvs, parasitics, clocks,
+electrical; open: rtl). Runs 27 to 30 rebuild the frozen RTL from the floorplan on with the fixes
+for every class of those failures (`runs/closure_rebuild.rst`); at commit 0a4b10c its
+placement, tree and global route (runs 27 to 29) are done and its detailed routing (run 30)
+was still running, so the
+figures in the table above are still those of runs 24 to 26 unless a row names runs 27 to 30.
 
-**RTL freeze**: the RTL is frozen at commit 815d647. On it the bench passes, coverage is 558
-of 558 lines and 178 of 178 branches, and mutants 29 of 30 and 20 of 20
-(`runs/mutants.rst`). From here on an RTL change needs a reason from a report, a review
-finding or a failing test. Coverage and mutants run in CI (`make ci`, step
-`signoff_function`).
+**RTL freeze**: the RTL is frozen at commit 815d647. From here on an RTL change needs a
+reason from a report, a review finding or a failing test. The new bench run `scan_reset`
+found a real erratum of the frozen RTL: `res_valid` can be high in the first cycle of a core
+reset, against the interface's core reset rule. The base keeps it as a listed miss (bench,
+and with it coverage and mutants, in `signoff/pending`), and revision `eco1` fixes it
+(`runs/mutants.rst`).
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
-  self-checking testbench with eleven runs, with the figures above. Findings S1 to S3 of the
+  self-checking testbench with twelve runs, with the figures above. Findings S1 to S3 of the
   second reading of the plan (`doc/design_review.rst`), each with its bench check.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
   clock trees, global and detailed routing, fill, GDS and hand-off views, all from `make`.
-  The frozen RTL routed with no overflow and 0 router violations in 3 h 16 min on 10
-  threads (run 23, `runs/route_frozen.rst`).
-- In run 25: bench, coverage, mutants, gate simulation, equiv, structure, crossings, grid,
-  placement, macros, power, corners, slack, ir, constrained, exceptions, sdc and goals pass. The project's own checks pass on the
-  final database except the clock report: floorplan, Vt mix, the four-state reset
-  simulation, the scan shift through all 16 chains and the static drop.
-- Review findings B1 to B4 have their runs (`doc/design_review.rst`); B4's cycle C keeps
-  208 ps on the routed layout.
-- CI (`make ci`) passed in a fresh clone at commit f7a8f76 with an empty HOME in 35 minutes.
+- The outline is fixed in the floorplan as numbers (die 236.088 x 328.86 um), so a change of
+  synthesis settings can't move it; the floorplan database is identical to the derived one.
+- Grid: the M5 to M8 stacks keep their M6 pads at 0.59 um (M6.W.2 allows 0.64); 0 of 6,144
+  pads over, against all of them in run 25. The densest tile's drop on the new grid is 1.27%
+  VDD and 1.22% VSS (run 27, measured on run 24's routing).
+- Tree fixes (run 28): no early-clocked flop ends a scan chain (the cause of run 25's 66.1
+  ps port skew), gated-tree buffers sit beside their flops (the cause of run 25's 135.8 ps
+  clock slew), and leaf scan order with 5 um hops cut the tree's hold cells from 4,645 to
+  3,508.
+- Slew: repair margins at global route (35% slew, 25% load, twice) from the measured ratio of
+  extracted to estimated slew, and a Vt swap of every slew driver in the route ECO.
+- Hand-off views: the input check arcs now carry the block's 5% OCV; the -15.9 ps hold at FF
+  came from the views session's own report, and with the BUFx4 driver the block's budgets
+  assume, the view meets hold (`doc/integration.rst`).
+- Revisions `eco1` and `eco2`: specification, model, RTL and bench patches; both benches pass
+  (12 of 12 runs), with the directed tests the revisions ask for and the throughput with
+  table writes interleaved (IPv4 2.69, IPv6 5.38 cycles per pair; longest write wait 10
+  cycles in `eco1`).
+- Review findings B1 to B4 have their runs (`doc/design_review.rst`).
 
 Open:
-- `lvs`, `routing` and `parasitics`: the route ECO of commit 0990a92
-  lost the wires of the 64 nets on its 22 Vt-swapped cells, and since it extracted
-  parasitics before writing the database, the router's patches too (28,722 M2 minimum-area
-  faults, corner-spacing faults on M2 to M7). Fixed in commit 831fb00: the swaps are made by
-  odb on the unextracted routed database in a session of their own, which stops if a net
-  loses its wires. On the fixed database (run 26, checked in part) `lvs` and `parasitics`
-  pass, the 10 M2
-  shapes that were missing from the GDS included, and the patch-related DRC markers nearly
-  vanish. The whole run has not been repeated on it.
-- `drc`: on the fixed database only M6.W.2 fails (run 26; run 25 failed seven rules). M6.W.2 (491 markers) comes from the
-  power grid's M5 to M8 via stacks, whose M6 pads are as tall as the 1.6 um M8 straps, so the
-  grid must change, and every stage after it with it. V1.M2.EN.2, M2.S.6 and M3.S.6 came
-  from the dropped patches (`runs/signoff_frozen.rst`).
-- `clocks`: port skew 66.1 ps against 50 at SS (the early-clocked walker request
-  registers), and clock slew 135.8 ps against 60 at TT on 48 pins of the update port; not
-  yet diagnosed.
-- `electrical`: 40 pins over the 0.32 ns slew limit at SS (0.368 ns worst), 10 at TT and 13
-  at FF, on the fixed database too (run 26).
+- Run 30's detailed routing, the route ECO, final database and the whole `signoff` run on it.
+  Its first routing pass left 23,923 violations against run 23's 28,813, so detailed routing
+  will still take well over the two-hour aim.
+- `clocks`: on run 28's tree the port registers sit from -17.9 to +46.7 ps about the mean at
+  SS (placement estimate), inside sign-off's 50 ps but outside the flow's own 30 ps window;
+  three flops on two register-tree leaves are late.
+- Clock report: 5 of 20 SRAM clock pins lie outside 40 to 80 ps at SS on run 28's tree too
+  (21.3 to 39.0 ps below the window); three tap searches were tried
+  (`runs/cts_early_launch.rst`).
 - `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
-  proves equal to the synthesized one, which itself passes `rtl`; retried on this layout
-  with the same result. `equiv` and `make rtl-synth` stand in.
-- Clock report: 5 of 20 SRAM clock pins lie outside 40 to 80 ps at SS. Three tap searches
-  were tried (`runs/cts_early_launch.rst`).
-- Detailed routing takes over three hours, most of it in the crossbar cluster
-  (`runs/route_frozen.rst`).
-- The two functional ECOs have not started.
-- CI takes 35 minutes against the 20-minute aim.
+  proves equal to the synthesized one, which itself passes `rtl`; not yet retried on the rebuild.
+- The functional ECOs: the ECO stage plans, rewires and places (`flow/eco.mk`), but its
+  detailed routing of the changed nets has not finished within 10 GB, and `eco1`'s plan
+  needs 1,758 new cells against the limit of 300, because the bank request term has no
+  counterpart net in the base layout. Neither revision has a layout yet.
+- CI now stops its flow at global placement and runs it beside the bench; its time in a
+  fresh clone is in `runs/README.rst` once measured.
 
 ## Layout of the repository
 
@@ -104,7 +110,8 @@ Open:
 | `tb/` | self-checking testbench, the four-state reset bench, the SRAM simulation model |
 | `model/` | reference model and the generator of the test-case tables |
 | `tests/cases/` | table images and lookups made by the model, bad inputs for the own checks |
-| `flow/` | constraints by mode, ORFS synthesis settings, and the floorplan, power grid, scan and placement stages |
+| `flow/` | constraints by mode, ORFS synthesis settings, and every stage from the floorplan to the hand-off views and the ECO stage |
+| `eco/` | RTL and bench patches of the revisions and their design files |
 | `scripts/` | CI driver and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits, open items |
 | `doc/` | specification, interface specification, design review |
@@ -121,15 +128,17 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, own checks and their bad inputs, bench and mutants, the flow through placement, early sign-off |
+| `make ci` | the test command: model tests, own checks and their bad inputs, bench, coverage and mutants, the revisions' benches, and beside them the flow through global placement with early sign-off, floorplan check and scan shift |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
+| `make REV=eco1 revision-bench` | the patched RTL and bench of a revision (`eco1`, `eco2`) in `build/REV`, and its bench |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/base/` |
 | `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
 | `make grt` | global route with repair at global-route parasitics |
 | `make route` | detailed route from the `grt` database, then fill |
 | `make eco` | setup repair on the routed database by Vt swap in place, on extracted parasitics (`ECO_REPAIR=0`: extraction only) |
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
-| `make signoff` | the whole flow to GDS, `signoff run` and the project's own checks on the final layout (hours) |
+| `make signoff` | the whole flow to GDS, `signoff run --record` and the project's own checks on the final layout (hours) |
+| `make REV=eco1 eco-plan eco-final` | the functional ECO of a revision on the routed database before it (not yet complete, see Status) |
 | `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final database |
 | `make step-paths` | worst setup path of each trie-step cycle and port group on the final database |
 | `make rtl-synth` | the `rtl` check on the synthesized netlist, which stands in for the `rtl` check of the final netlist |
