@@ -101,7 +101,8 @@ failures: a grid whose M6 pads meet M6.W.2, the outline as fixed numbers, placem
 target density of 0.38, slew margins at placement and global route, and the tree's fixes for
 port skew, clock slew and scan hold cells (``closure_rebuild.rst``). Run 27 includes the new
 grid's drop, measured before placement on run 24's routing. Run 30 is detailed routing on 10
-threads; its first pass left 23,923 violations (run 23: 28,813) after 51 minutes.
+threads; its first pass left 23,923 violations (run 23: 28,813) after 51 minutes, and its
+second 4,794 (run 23: 7,353) after 72 more.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

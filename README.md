@@ -82,11 +82,14 @@ Closed:
   table writes interleaved (IPv4 2.69, IPv6 5.38 cycles per pair; longest write wait 10
   cycles in `eco1`).
 - Review findings B1 to B4 have their runs (`doc/design_review.rst`).
+- CI (`make ci`) passed in a fresh clone at commit 0a4b10c with an empty HOME, 14 of 14
+  steps, in 32 minutes on 3 threads for the bench and 3 for the flow, while detailed routing
+  held 10 of the 15 cores. The flow now stops at global placement and runs beside the bench.
 
 Open:
 - Run 30's detailed routing, the route ECO, final database and the whole `signoff` run on it.
-  Its first routing pass left 23,923 violations against run 23's 28,813, so detailed routing
-  will still take well over the two-hour aim.
+  Its first two routing passes left 23,923 and 4,794 violations against run 23's 28,813 and
+  7,353, in 2 h 3 min, so detailed routing will still take over the two-hour aim.
 - `clocks`: on run 28's tree the port registers sit from -17.9 to +46.7 ps about the mean at
   SS (placement estimate), inside sign-off's 50 ps but outside the flow's own 30 ps window;
   three flops on two register-tree leaves are late.
@@ -99,8 +102,6 @@ Open:
   detailed routing of the changed nets has not finished within 10 GB, and `eco1`'s plan
   needs 1,758 new cells against the limit of 300, because the bank request term has no
   counterpart net in the base layout. Neither revision has a layout yet.
-- CI now stops its flow at global placement and runs it beside the bench; its time in a
-  fresh clone is in `runs/README.rst` once measured.
 
 ## Layout of the repository
 
