@@ -592,6 +592,15 @@ for a node bank in a cycle where some walker holds a valid request for that bank
 and for a result bank in a cycle where result fetch holds a pending source or destination
 read of that bank (R2), whether or not that read could be issued in the cycle.
 
+Only the bank of the pending write needs ``lookup_request``, because at most one write is
+pending. In ``eco1`` the update port forms all 20 grants and holds ``write_bank``, the low four
+bits of the target, which it loads with the transfer. The request crossbar compares the bank of
+every valid walker request with ``write_bank``, result fetch compares its pending source and
+destination reads with bits 1:0, and each returns one bit. A bit that is high while the write
+goes to the other kind of bank gates nothing, because the grant still needs ``write_request``.
+The crossbar and result fetch take ``write_grant`` as an input, which lets the ECO keep their
+grant logic from the base layout.
+
 The write is transferred on edge 0. Its first cycle of waiting is the cycle that follows edge
 0, the first cycle in which ``write_request`` is high, and its n-th cycle of waiting is the
 cycle that follows edge n-1. The counter behaves as follows:

@@ -1,13 +1,17 @@
 --- a/rtl/req_xbar.sv
 +++ b/rtl/req_xbar.sv
-@@ -17,6 +17,7 @@
+@@ -16,8 +16,9 @@
+   input  logic [N_WALKERS-1:0] walker_raise,
    output logic [N_WALKERS-1:0] walker_grant,
  
-   input  logic [N_BANKS-1:0]   write_request,
-+  input  logic                 write_overdue,
-   output logic [N_BANKS-1:0]   write_grant,
+-  input  logic [N_BANKS-1:0]   write_request,
+-  output logic [N_BANKS-1:0]   write_grant,
++  input  logic [3:0]           write_bank,
++  input  logic [N_BANKS-1:0]   write_grant,
++  output logic                 lookup_request,
  
    output logic [N_BANKS-1:0]   bank_read,
+   output logic [7:0]           bank_row [N_BANKS],
 @@ -25,9 +26,6 @@
    output node_ctx_t            bank_ctx [N_BANKS]
  );
@@ -18,98 +22,130 @@
    // age order
    // older[i][j] is high while walker i is older than walker j. Only the
    // pairs i < j are flops, the lower triangle is their inverse.
-@@ -77,6 +75,22 @@
-     end
+@@ -68,6 +66,17 @@
+     assign request_ctx[w] = request.ctx;
    end
  
-+  // write term, one per bank
-+  // A write takes its bank only when no walker asks for it, or once it is
-+  // overdue. At most one write is pending, so a single OR over the walkers
-+  // that want its bank serves all 16 grants.
-+  logic [N_WALKERS-1:0] write_conflict;
-+  logic                 write_yields;
++  // walkers on the bank of the pending write
++  logic [N_WALKERS-1:0] write_bank_wanted;
 +
 +  always_comb begin
 +    for (int w = 0; w < N_WALKERS; w++) begin
-+      write_conflict[w] = |(target[w] & write_request);
++      write_bank_wanted[w] = walker_req_valid[w] & (request_bank[w] == write_bank);
 +    end
 +  end
 +
-+  assign write_yields = (|write_conflict) & ~write_overdue;
-+  assign write_grant = write_request & {N_BANKS{~write_yields}};
++  assign lookup_request = |write_bank_wanted;
 +
-   // bank conflicts
-   logic [N_WALKERS-1:0] same_bank [N_WALKERS];
- 
-@@ -105,7 +119,7 @@
-       for (int v = 0; v < N_WALKERS; v++) begin
-         blocked_by_older[w] |= same_bank[v][w] & older[v][w];
-       end
--      blocked_by_write[w] = |(target[w] & write_grant);
-+      blocked_by_write[w] = write_conflict[w] & ~write_yields;
-     end
-   end
+   // target bank, one-hot
+   logic [N_BANKS-1:0] target [N_WALKERS];
  
 --- a/rtl/result_fetch.sv
 +++ b/rtl/result_fetch.sv
-@@ -21,6 +21,7 @@
+@@ -20,8 +20,9 @@
+   input  logic [N_SLOTS-1:0]  slot_refused,
    output logic [N_SLOTS-1:0]  slot_free,
  
-   input  logic [N_RBANKS-1:0] write_request,
-+  input  logic                write_overdue,
-   output logic [N_RBANKS-1:0] write_grant,
+-  input  logic [N_RBANKS-1:0] write_request,
+-  output logic [N_RBANKS-1:0] write_grant,
++  input  logic [1:0]          write_bank,
++  input  logic [N_RBANKS-1:0] write_grant,
++  output logic                lookup_request,
    input  logic [7:0]          write_row,
    input  logic [127:0]        write_data,
-@@ -227,8 +228,12 @@
+ 
+@@ -193,6 +194,8 @@
+   assign destination_bank = read_destination_word[1:0];
+   assign same_bank = source_bank == destination_bank;
+   assign same_word = read_source_word == read_destination_word;
++  assign lookup_request = (source_pending & (source_bank == write_bank))
++                          | (destination_pending & (destination_bank == write_bank));
+ 
+   assign source_go = source_pending & ~write_grant[source_bank];
+   assign destination_alone = destination_pending & ~(source_pending & same_bank) & ~write_grant[destination_bank];
+@@ -227,9 +230,6 @@
      logic       read_destination;
      logic [7:0] read_row;
  
 -    // a pending write takes the bank ahead of every read
 -    assign write_grant[k] = write_request[k];
-+    // a pending write takes the bank only when no read is pending for it, or
-+    // once it is overdue
-+    logic read_requested;
-+
-+    assign read_requested = (source_pending & (source_bank == k)) | (destination_pending & (destination_bank == k));
-+    assign write_grant[k] = write_request[k] & (~read_requested | write_overdue);
- 
+-
      assign read_source = source_go & (source_bank == k);
      assign read_destination = destination_alone & (destination_bank == k);
+     assign read_row = read_source ? read_source_word[9:2] : read_destination_word[9:2];
 --- a/rtl/teulon_urpf.sv
 +++ b/rtl/teulon_urpf.sv
-@@ -136,6 +136,7 @@
+@@ -134,28 +134,32 @@
+   end
+ 
    // update port
-   logic [N_TARGETS-1:0] write_request;
+-  logic [N_TARGETS-1:0] write_request;
    logic [N_TARGETS-1:0] write_grant;
-+  logic                 write_overdue;
++  logic [3:0]           write_bank;
++  logic                 node_lookup_request;
++  logic                 result_lookup_request;
    logic [7:0]           write_row;
    logic [127:0]         write_data;
    logic                 upd_refused;
-@@ -150,6 +151,7 @@
-     .upd_data      (upd_data),
-     .write_request (write_request),
-     .write_grant   (write_grant),
-+    .write_overdue (write_overdue),
-     .write_row     (write_row),
-     .write_data    (write_data),
-     .slot_busy     (slot_busy),
-@@ -172,6 +174,7 @@
+   logic                 upd_held;
+ 
+   upd_port #(.N_SLOTS(N_SLOTS)) u_upd_port (
+-    .clk           (clk),
+-    .rst           (core_rst),
+-    .scan_en       (scan_en),
+-    .upd_valid     (upd_valid),
+-    .upd_ready     (upd_ready),
+-    .upd_data      (upd_data),
+-    .write_request (write_request),
+-    .write_grant   (write_grant),
+-    .write_row     (write_row),
+-    .write_data    (write_data),
+-    .slot_busy     (slot_busy),
+-    .slot_free     (slot_free),
+-    .refused       (upd_refused),
+-    .held          (upd_held)
++    .clk                   (clk),
++    .rst                   (core_rst),
++    .scan_en               (scan_en),
++    .upd_valid             (upd_valid),
++    .upd_ready             (upd_ready),
++    .upd_data              (upd_data),
++    .write_grant           (write_grant),
++    .write_bank            (write_bank),
++    .node_lookup_request   (node_lookup_request),
++    .result_lookup_request (result_lookup_request),
++    .write_row             (write_row),
++    .write_data            (write_data),
++    .slot_busy             (slot_busy),
++    .slot_free             (slot_free),
++    .refused               (upd_refused),
++    .held                  (upd_held)
+   );
+ 
+   // request crossbar
+@@ -171,8 +175,9 @@
+     .walker_req       (walker_req),
      .walker_raise     (walker_raise),
      .walker_grant     (walker_grant),
-     .write_request    (write_request[N_BANKS-1:0]),
-+    .write_overdue    (write_overdue),
+-    .write_request    (write_request[N_BANKS-1:0]),
++    .write_bank       (write_bank),
      .write_grant      (write_grant[N_BANKS-1:0]),
++    .lookup_request   (node_lookup_request),
      .bank_read        (bank_read),
      .bank_row         (bank_row),
-@@ -222,6 +225,7 @@
+     .bank_walker      (bank_walker),
+@@ -221,8 +226,9 @@
+     .slot_mode        (slot_mode),
      .slot_refused     (slot_refused),
      .slot_free        (slot_free),
-     .write_request    (write_request[N_TARGETS-1:N_BANKS]),
-+    .write_overdue    (write_overdue),
+-    .write_request    (write_request[N_TARGETS-1:N_BANKS]),
++    .write_bank       (write_bank[1:0]),
      .write_grant      (write_grant[N_TARGETS-1:N_BANKS]),
++    .lookup_request   (result_lookup_request),
      .write_row        (write_row),
      .write_data       (write_data),
-@@ -237,6 +241,7 @@
+     .queue_free       (queue_free),
+@@ -237,6 +243,7 @@
    logic [7:0] mode_read_index;
    logic [1:0] mode_read_value;
    logic       default_pass;
@@ -117,7 +153,7 @@
  
    verdict #(.RESULT_CREDITS(RESULT_CREDITS)) u_verdict (
      .clk              (clk),
-@@ -252,12 +257,17 @@
+@@ -252,12 +259,17 @@
      .mode_write_value (mode_write_value),
      .mode_read_index  (mode_read_index),
      .mode_read_value  (mode_read_value),
@@ -138,15 +174,41 @@
    logic [11:0] cross_address;
 --- a/rtl/upd_port.sv
 +++ b/rtl/upd_port.sv
-@@ -17,6 +17,7 @@
+@@ -1,7 +1,8 @@
+-// Update port. One update is held at a time. A write raises the request of
+-// its bank from the edge of the transfer and leaves when the bank grants it.
+-// A fence keeps the set of slots that were busy at its transfer and leaves
+-// once each of them has been freed. A refused update stays for one cycle.
++// Update port. One update is held at a time. A write asks for its bank from
++// the edge of the transfer and is granted once no lookup asks for that bank,
++// or in its 16th cycle of waiting. A fence keeps the set of slots that were
++// busy at its transfer and leaves once each of them has been freed. A refused
++// update stays for one cycle.
+ module upd_port
+   import teulon_pkg::*;
+ #(
+@@ -15,8 +16,10 @@
+   output logic                 upd_ready,
+   input  logic [143:0]         upd_data,
  
-   output logic [N_TARGETS-1:0] write_request,
-   input  logic [N_TARGETS-1:0] write_grant,
-+  output logic                 write_overdue,
+-  output logic [N_TARGETS-1:0] write_request,
+-  input  logic [N_TARGETS-1:0] write_grant,
++  output logic [N_TARGETS-1:0] write_grant,
++  output logic [3:0]           write_bank,
++  input  logic                 node_lookup_request,
++  input  logic                 result_lookup_request,
    output logic [7:0]           write_row,
    output logic [127:0]         write_data,
  
-@@ -106,4 +107,23 @@
+@@ -71,6 +74,7 @@
+ 
+   // held update state
+   logic [N_TARGETS-1:0] write_pending;
++  logic [N_TARGETS-1:0] write_request;
+   logic                 fence_pending;
+   logic [N_SLOTS-1:0]   fence_mask;
+   logic                 refused_pending;
+@@ -106,4 +110,43 @@
    assign write_request = rst ? '0 : write_pending;
    assign refused = refused_pending & ~rst;
  
@@ -167,6 +229,26 @@
 +    end
 +  end
 +
++  // write grant
++  // At most one write is pending, so the crossbar and result fetch compare
++  // their requests with the bank of that write (the low four bits of its
++  // target) and each return one bit, which gates nothing while the write goes
++  // to the other kind of bank. We form the grants here and not in the
++  // crossbar, so that synthesis cannot fold the term into the walker grants
++  // and the ECO keeps the crossbar logic of the base layout. The bank is
++  // loaded with the transfer, enabled at D, to keep an encoder out of the
++  // grant path.
++  logic write_overdue;
++
++  always_ff @(posedge clk) begin
++    if (transfer) begin
++      write_bank <= target[3:0];
++    end
++  end
++
 +  assign write_overdue = write_wait == 4'd15;
++  assign write_grant[N_BANKS-1:0] = write_request[N_BANKS-1:0] & {N_BANKS{~node_lookup_request | write_overdue}};
++  assign write_grant[N_TARGETS-1:N_BANKS] = write_request[N_TARGETS-1:N_BANKS]
++                                            & {N_RBANKS{~result_lookup_request | write_overdue}};
 +
  endmodule
