@@ -50,3 +50,10 @@ worst "north update inputs" [get_ports {upd_*}] [all_registers -data_pins]
 worst "north update output" [all_registers -clock_pins] [get_ports upd_ready]
 worst "north APB inputs" [get_ports {apb_*}] [all_registers -data_pins]
 worst "north APB outputs" [all_registers -clock_pins] [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# cycles A and B at each SRAM, against which its clock offset is judged
+foreach inst [get_cells -hierarchical *u_sram/u_ram] {
+  set label [regsub {/u_sram/u_ram$} [get_full_name $inst] {}]
+  worst "A: $label" [all_registers -clock_pins] [get_pins -of_objects $inst -filter "direction == input"]
+  worst "B: $label" $inst [all_registers -data_pins]
+}
