@@ -99,9 +99,10 @@ Open:
 - `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
   proves equal to the synthesized one, which itself passes `rtl`; not yet retried on the rebuild.
 - The functional ECOs: the ECO stage plans, rewires and places (`flow/eco.mk`), but its
-  detailed routing of the changed nets has not finished within 10 GB, and `eco1`'s plan
-  needs 1,758 new cells against the limit of 300, because the bank request term has no
-  counterpart net in the base layout. Neither revision has a layout yet.
+  detailed routing of the changed nets has not finished within the 10 GB it was given while
+  the base was routing. `eco1`'s plan needs 165 new cells against the limit of 300, after
+  its grants moved into the update port (it needed 1,758 when the crossbar formed them), and
+  its new grant path is likely to need repair at SS. Neither revision has a layout yet.
 
 ## Layout of the repository
 
