@@ -117,3 +117,38 @@ Slew violations left (estimate)        1               0
 
 Detailed routing started with setup 3.4 ps short at SS (TNS -7.1 ps), left to the route
 ECO's Vt swaps, which recovered 30 ps in run 24.
+
+Detailed routing
+----------------
+
+Run 30 routed the global-route database of run 29 on 10 threads to 0 violations and 0
+antenna faults, in 3 h 8 min (run 23: 3 h 16 min), with a peak of 33.0 GB. Spreading the
+cluster and giving M2 and M3 more room cut the violations of each pass by a sixth to
+two fifths, but the second pass, which repairs the first pass's violations region by region, still
+took 71 minutes, so the aim of two hours was not met.
+
+=================  ===============  ===============
+Router pass        run 23           run 30
+=================  ===============  ===============
+0                  28,813, 50 min   23,923, 51 min
+1                  7,353, 82 min    4,794, 71 min
+2                  6,149, 42 min    3,717, 39 min
+3                  183, 19 min      118, 23 min
+4 and on           11, then 0       0, 3 min
+Total              3 h 16 min       3 h 8 min
+=================  ===============  ===============
+
+Fill and the design area: 36,626 um2 (49% of the core).
+
+Route ECO
+---------
+
+Run 31 is the route ECO on run 30's routing (flow at commit 1422810, whose ECO scripts equal
+those of ad60f31 but for the slew swaps). On the flow's own extraction, detailed routing gave
+setup +1.7 ps at SS, and 4 Vt swaps in place took it to +7.2 ps, with no net losing its
+wires. No pin was over the slew or load limit, so no slew driver was swapped.
+
+The ECO's session, with the slow and fast corners loaded together, read hold -15.8 ps at FF
+and -4.5 ps at SS. Timed one corner at a time on the same SPEF, as sign-off does, hold is
++0.37 ps at FF and +2.18 ps at SS in mode func, and +10.3 ps at FF in mode shift, with no
+violating endpoint. The two-corner figure mixes the corners' clock latencies and is not used.

@@ -7,9 +7,9 @@ adjacencies from 4 result SRAMs, applies the loose reverse-path rules to the sou
 discard rule to the destination, and returns a 32-bit verdict. It is built flat in ASAP7 at
 1.0 GHz with about 50,000 standard cells and 20 `fakeram_256x128` macros.
 
-![Final layout of run 24 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) at the west edge](runs/final_run24.png)
+![Final layout of run 31 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) at the west edge](runs/final_run31.png)
 
-Final layout of run 24, cells coloured by unit (made by `scripts/layout_picture.py` from the
+Final layout of run 31 (the closure rebuild), cells coloured by unit (made by `scripts/layout_picture.py` from the
 final DEF).
 
 ## Targets and results
@@ -23,12 +23,12 @@ the SRAMs' power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` 36 of 36 items pass in both modes at SS, TT and FF (worst setup +8.2 ps, hold +2.2 ps), but 64 nets had lost their wires (see Status); flow figures +5.4 ps setup at SS, +2.2 ps hold at FF | runs 24 and 25 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 27.5 ps at SS, 20.2 at TT, 16.2 at FF (run 24, routed); 50.5 ps at SS on run 28's tree (placement estimate) | runs 24 and 28, `scripts/clock_report.tcl` |
-| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 32.3 to 85.8 ps at SS (5 of 20 outside), 19.8 to 53.7 ps at FF (run 24, routed); 21.3 to 68.6 ps at SS, 5 of 20 outside (run 28's tree, estimate) | runs 24 and 28, `scripts/clock_report.tcl` |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | flow figures on the rebuild: setup +7.2 ps at SS after 4 Vt swaps, hold +0.4 ps at FF and +2.2 ps at SS (one corner at a time); sign-off `slack` on run 24's layout passed 36 of 36 (setup +8.2, hold +2.2 ps) | runs 25 and 31 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 32.2 ps at SS (`u_verdict/res_valid`, early), 22.9 at TT, 17.7 at FF | run 31, `scripts/clock_report.tcl` |
+| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.7 to 91.1 ps at SS (5 of 20 outside, each with 17.7 ps or more of cycle A and 74 ps or more of cycle B slack), 20.8 to 58.5 ps at FF | run 31, `scripts/clock_report.tcl`, `make step-paths` |
 | Static IR drop, densest 50 um tile | 3% per rail | run 27's grid: 1.27% VDD, 1.22% VSS on the tile, worst point 1.30% and 1.75% (on run 24's routing; vectorless estimate); run 24's grid: 1.13% and 1.07% | runs 24 and 27, `scripts/ir_tile.tcl` |
-| Vt mix | SLVT <= 35% of cells | 18.4% of 62,545 cells in the final netlist | run 24, `scripts/vt_mix.py` |
-| Starting utilization | 46% | 45.94% (6,505 um2 cells, 28,090 um2 macros); 49% after routing and repair | runs 11 and 23 |
+| Vt mix | SLVT <= 35% of cells | 19.4% of 62,427 cells in the final netlist | run 31, `scripts/vt_mix.py` |
+| Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros); 49% after routing and repair (36,626 um2) | runs 27 and 30 |
 | Outline | 1.4:1, long side west | core 231.768 x 324.54 um (1.400:1), die 236.088 x 328.86 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
 | Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 20 |
@@ -38,17 +38,18 @@ the SRAMs' power are estimates.
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
 | IPv6 pair latency | <= 66 cycles | 58 | bench `+test=latency` |
 | Trie step | <= 5 cycles | 4 | bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 24, `scripts/scan_shift.sh` |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 31, `scripts/scan_shift.sh` |
 
 ## Status
 
 The design is **not signed off**. The last whole `signoff` run on a routed layout (run 25,
 on run 24's layout) ended SIGNOFF FAIL (failed: routing, drc, lvs, parasitics, clocks,
-electrical; open: rtl). Runs 27 to 30 rebuild the frozen RTL from the floorplan on with the fixes
-for every class of those failures (`runs/closure_rebuild.rst`); at commit 0a4b10c its
-placement, tree and global route (runs 27 to 29) are done and its detailed routing (run 30)
-was still running, so the
-figures in the table above are still those of runs 24 to 26 unless a row names runs 27 to 30.
+electrical; open: rtl). Runs 27 to 31 rebuild the frozen RTL from the floorplan on with the
+fixes for every class of those failures and route it once (`runs/closure_rebuild.rst`): 0
+router violations, 0 antenna faults, setup met after the route ECO. The whole `signoff` run
+has not yet been repeated on that layout, so the figures of the table come from the flow's
+own timing and the project's own checks on run 31, and the sign-off figures named in a row
+are from run 25.
 
 **RTL freeze**: the RTL is frozen at commit 815d647. From here on an RTL change needs a
 reason from a report, a review finding or a failing test. The new bench run `scan_reset`
@@ -87,15 +88,16 @@ Closed:
   held 10 of the 15 cores. The flow now stops at global placement and runs beside the bench.
 
 Open:
-- Run 30's detailed routing, the route ECO, final database and the whole `signoff` run on it.
-  Its first two routing passes left 23,923 and 4,794 violations against run 23's 28,813 and
-  7,353, in 2 h 3 min, so detailed routing will still take over the two-hour aim.
-- `clocks`: on run 28's tree the port registers sit from -17.9 to +46.7 ps about the mean at
-  SS (placement estimate), inside sign-off's 50 ps but outside the flow's own 30 ps window;
-  three flops on two register-tree leaves are late.
-- Clock report: 5 of 20 SRAM clock pins lie outside 40 to 80 ps at SS on run 28's tree too
-  (21.3 to 39.0 ps below the window); three tap searches were tried
-  (`runs/cts_early_launch.rst`).
+- The whole `signoff` run (and `make signoff` from a clean checkout) on run 31's layout.
+- Detailed routing took 3 h 8 min (run 23: 3 h 16 min) against the two-hour aim; each pass
+  left a sixth to two fifths fewer violations, but the second pass still took 71 minutes.
+- Hold at FF is thin on the flow's extraction (+0.4 ps).
+- Clock report: on run 31 the port registers sit within 32.2 ps of the mean at SS
+  (`u_verdict/res_valid`, early; 30 ps is the flow's own window, sign-off's is 50 ps).
+- Clock report: 5 of 20 SRAM clock pins lie outside 40 to 80 ps at SS on run 31 (33.7 to
+  38.1 ps below, 82.9 and 91.1 above). Each of them keeps at least 17.7 ps of cycle A and 74
+  ps of cycle B slack, so the window is tighter than timing needs at those banks; it was not
+  yet derived again from the routed paths.
 - `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
   proves equal to the synthesized one, which itself passes `rtl`; not yet retried on the rebuild.
 - The functional ECOs: the ECO stage plans, rewires and places (`flow/eco.mk`), but its
