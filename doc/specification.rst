@@ -598,8 +598,21 @@ bits of the target, which it loads with the transfer. The request crossbar compa
 every valid walker request with ``write_bank``, result fetch compares its pending source and
 destination reads with bits 1:0, and each returns one bit. A bit that is high while the write
 goes to the other kind of bank gates nothing, because the grant still needs ``write_request``.
-The crossbar and result fetch take ``write_grant`` as an input, which lets the ECO keep their
-grant logic from the base layout.
+
+Lookups are held back from a bank by a write only in its 16th cycle. The crossbar and result
+fetch therefore take, in place of the base's write term, a hold that comes from registers
+alone:
+
+.. code-block:: text
+
+   write_hold[b] = write_request[b] & write_overdue
+
+Holding lookups back with ``write_grant`` itself would give the same grants: before the 16th
+cycle the write is granted only when no lookup asks for its bank, and then there is no lookup
+to hold back. With ``write_hold`` the request compare stays off the crossbar's path to the
+SRAM address. It reaches only the write itself: the bank's write enable, its address select
+and the update port's registers. The crossbar keeps its input port and its grant logic from
+the base, which lets the ECO keep that logic in the layout.
 
 The write is transferred on edge 0. Its first cycle of waiting is the cycle that follows edge
 0, the first cycle in which ``write_request`` is high, and its n-th cycle of waiting is the

@@ -42,7 +42,7 @@
  
 --- a/rtl/result_fetch.sv
 +++ b/rtl/result_fetch.sv
-@@ -20,8 +20,9 @@
+@@ -20,8 +20,10 @@
    input  logic [N_SLOTS-1:0]  slot_refused,
    output logic [N_SLOTS-1:0]  slot_free,
  
@@ -50,20 +50,26 @@
 -  output logic [N_RBANKS-1:0] write_grant,
 +  input  logic [1:0]          write_bank,
 +  input  logic [N_RBANKS-1:0] write_grant,
++  input  logic [N_RBANKS-1:0] write_hold,
 +  output logic                lookup_request,
    input  logic [7:0]          write_row,
    input  logic [127:0]        write_data,
  
-@@ -193,6 +194,8 @@
+@@ -193,9 +195,11 @@
    assign destination_bank = read_destination_word[1:0];
    assign same_bank = source_bank == destination_bank;
    assign same_word = read_source_word == read_destination_word;
 +  assign lookup_request = (source_pending & (source_bank == write_bank))
 +                          | (destination_pending & (destination_bank == write_bank));
  
-   assign source_go = source_pending & ~write_grant[source_bank];
-   assign destination_alone = destination_pending & ~(source_pending & same_bank) & ~write_grant[destination_bank];
-@@ -227,9 +230,6 @@
+-  assign source_go = source_pending & ~write_grant[source_bank];
+-  assign destination_alone = destination_pending & ~(source_pending & same_bank) & ~write_grant[destination_bank];
++  assign source_go = source_pending & ~write_hold[source_bank];
++  assign destination_alone = destination_pending & ~(source_pending & same_bank) & ~write_hold[destination_bank];
+   assign destination_done = destination_alone | (destination_pending & source_pending & same_word & source_go);
+ 
+   assign source_pending_next = source_pending & ~source_go;
+@@ -227,9 +231,6 @@
      logic       read_destination;
      logic [7:0] read_row;
  
@@ -75,12 +81,13 @@
      assign read_row = read_source ? read_source_word[9:2] : read_destination_word[9:2];
 --- a/rtl/teulon_urpf.sv
 +++ b/rtl/teulon_urpf.sv
-@@ -134,28 +134,32 @@
+@@ -134,28 +134,34 @@
    end
  
    // update port
 -  logic [N_TARGETS-1:0] write_request;
    logic [N_TARGETS-1:0] write_grant;
++  logic [N_TARGETS-1:0] write_hold;
 +  logic [3:0]           write_bank;
 +  logic                 node_lookup_request;
 +  logic                 result_lookup_request;
@@ -111,6 +118,7 @@
 +    .upd_ready             (upd_ready),
 +    .upd_data              (upd_data),
 +    .write_grant           (write_grant),
++    .write_hold            (write_hold),
 +    .write_bank            (write_bank),
 +    .node_lookup_request   (node_lookup_request),
 +    .result_lookup_request (result_lookup_request),
@@ -123,29 +131,32 @@
    );
  
    // request crossbar
-@@ -171,8 +175,9 @@
+@@ -171,8 +177,10 @@
      .walker_req       (walker_req),
      .walker_raise     (walker_raise),
      .walker_grant     (walker_grant),
 -    .write_request    (write_request[N_BANKS-1:0]),
+-    .write_grant      (write_grant[N_BANKS-1:0]),
 +    .write_bank       (write_bank),
-     .write_grant      (write_grant[N_BANKS-1:0]),
++    // The crossbar's write term holds lookups back, so it takes the hold.
++    .write_grant      (write_hold[N_BANKS-1:0]),
 +    .lookup_request   (node_lookup_request),
      .bank_read        (bank_read),
      .bank_row         (bank_row),
      .bank_walker      (bank_walker),
-@@ -221,8 +226,9 @@
+@@ -221,8 +229,10 @@
      .slot_mode        (slot_mode),
      .slot_refused     (slot_refused),
      .slot_free        (slot_free),
 -    .write_request    (write_request[N_TARGETS-1:N_BANKS]),
 +    .write_bank       (write_bank[1:0]),
      .write_grant      (write_grant[N_TARGETS-1:N_BANKS]),
++    .write_hold       (write_hold[N_TARGETS-1:N_BANKS]),
 +    .lookup_request   (result_lookup_request),
      .write_row        (write_row),
      .write_data       (write_data),
      .queue_free       (queue_free),
-@@ -237,6 +243,7 @@
+@@ -237,6 +247,7 @@
    logic [7:0] mode_read_index;
    logic [1:0] mode_read_value;
    logic       default_pass;
@@ -153,7 +164,7 @@
  
    verdict #(.RESULT_CREDITS(RESULT_CREDITS)) u_verdict (
      .clk              (clk),
-@@ -252,12 +259,17 @@
+@@ -252,12 +263,17 @@
      .mode_write_value (mode_write_value),
      .mode_read_index  (mode_read_index),
      .mode_read_value  (mode_read_value),
@@ -187,20 +198,21 @@
  module upd_port
    import teulon_pkg::*;
  #(
-@@ -15,8 +16,10 @@
+@@ -15,8 +16,11 @@
    output logic                 upd_ready,
    input  logic [143:0]         upd_data,
  
 -  output logic [N_TARGETS-1:0] write_request,
 -  input  logic [N_TARGETS-1:0] write_grant,
 +  output logic [N_TARGETS-1:0] write_grant,
++  output logic [N_TARGETS-1:0] write_hold,
 +  output logic [3:0]           write_bank,
 +  input  logic                 node_lookup_request,
 +  input  logic                 result_lookup_request,
    output logic [7:0]           write_row,
    output logic [127:0]         write_data,
  
-@@ -71,6 +74,7 @@
+@@ -71,6 +75,7 @@
  
    // held update state
    logic [N_TARGETS-1:0] write_pending;
@@ -208,7 +220,7 @@
    logic                 fence_pending;
    logic [N_SLOTS-1:0]   fence_mask;
    logic                 refused_pending;
-@@ -106,4 +110,43 @@
+@@ -106,4 +111,52 @@
    assign write_request = rst ? '0 : write_pending;
    assign refused = refused_pending & ~rst;
  
@@ -250,5 +262,14 @@
 +  assign write_grant[N_BANKS-1:0] = write_request[N_BANKS-1:0] & {N_BANKS{~node_lookup_request | write_overdue}};
 +  assign write_grant[N_TARGETS-1:N_BANKS] = write_request[N_TARGETS-1:N_BANKS]
 +                                            & {N_RBANKS{~result_lookup_request | write_overdue}};
++
++  // lookup hold
++  // Lookups are kept off a bank only by an overdue write. The pending
++  // write's bank is always the one in write_bank, so a write granted before
++  // its 16th cycle has no lookup asking for its bank, and holding lookups
++  // back with the grant would change nothing. The hold comes from registers
++  // alone, so the lookup grants don't wait for the request compare, which
++  // would otherwise lie on the crossbar's path to the SRAM address.
++  assign write_hold = write_request & {N_TARGETS{write_overdue}};
 +
  endmodule

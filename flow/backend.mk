@@ -35,11 +35,19 @@ $(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf_routed.odb 
 # A functional revision makes this database by its own ECO (flow/eco.mk).
 eco: $(FLOW_BUILD)/eco/teulon_urpf.odb
 
+# The base's route ECO swaps Vt in place for setup and slew, then buffers the
+# hold misses at the fast corner, and routes only the buffers' nets.
 ifeq ($(REVISION_PATCHES),)
-$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/slack.tcl
+$(FLOW_BUILD)/eco/swapped.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/slack.tcl
 	mkdir -p $(@D)
 	$(OPENROAD) -log $(@D)/eco.log flow/scripts/route_eco.tcl
 	$(OPENROAD) -log $(@D)/eco_apply.log flow/scripts/route_eco_apply.tcl
+
+$(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/swapped.odb flow/scripts/route_fix.tcl flow/scripts/eco_place.tcl
+	$(OPENROAD) -log $(@D)/route_fix.log flow/scripts/route_fix.tcl
+
+$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb flow/scripts/eco_route.tcl
+	$(OPENROAD) -log $(@D)/eco_route.log flow/scripts/eco_route.tcl
 endif
 
 # final database and GDS

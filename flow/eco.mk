@@ -38,7 +38,15 @@ $(FLOW_BUILD)/eco/plan.txt: $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_START)/teul
 $(FLOW_BUILD)/eco/placed.odb: $(FLOW_BUILD)/start/teulon_urpf.odb $(FLOW_BUILD)/eco/plan.txt $(ECO_START_CHAINS) flow/scripts/eco_apply.tcl
 	$(OPENROAD) -log $(@D)/eco_apply.log flow/scripts/eco_apply.tcl
 
-$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/placed.odb flow/scripts/eco_route.tcl
+# timing repair of the new logic at global route: setup at the slow corner,
+# then hold at the fast corner, each in a session of its own
+$(FLOW_BUILD)/eco/repaired_slow.odb: $(FLOW_BUILD)/eco/placed.odb flow/scripts/eco_repair.tcl flow/scripts/eco_place.tcl
+	ECO_CORNER=slow ECO_IN=$< ECO_OUT=$@ $(OPENROAD) -log $(@D)/eco_repair_slow.log flow/scripts/eco_repair.tcl
+
+$(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/repaired_slow.odb flow/scripts/eco_repair.tcl
+	ECO_CORNER=fast ECO_IN=$< ECO_OUT=$@ $(OPENROAD) -log $(@D)/eco_repair_fast.log flow/scripts/eco_repair.tcl
+
+$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb flow/scripts/eco_route.tcl
 	$(OPENROAD) -log $(@D)/eco_route.log flow/scripts/eco_route.tcl
 
 # timing on extracted parasitics, in a session that writes no database

@@ -183,7 +183,7 @@ while {[llength $queue]} {
   lappend removed [list [$inst getName] [[$inst getMaster] getName]]
   set box [$inst getBBox]
   regexp {_75t_(\w+)$} [[$inst getMaster] getName] -> vt
-  set orient [expr {[$inst getOrient] in {N FN} ? "N" : "FS"}]
+  set orient [expr {[$inst getOrient] in {R0 MY} ? "R0" : "MX"}]
   lappend removed_places [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $orient $vt]
   dict unset changed_nets [$net getName]
   odb::dbInst_destroy $inst
@@ -376,6 +376,15 @@ dict for {name inst} $new_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+# windows by row, so that each filler is tested against its own row's only
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_windows {}
+foreach window $windows {
+  lassign $window x0 y0 x1 y1
+  for {set key [expr {$y0 / $row_height - 1}]} {$key <= $y1 / $row_height} {incr key} {
+    dict lappend row_windows $key $window
+  }
+}
 set locked {}
 set fill {}
 foreach inst [$block getInsts] {
@@ -383,11 +392,14 @@ foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     set inside 0
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        set inside 1
-        break
+    set key [expr {[$box yMin] / $row_height}]
+    if {[dict exists $row_windows $key]} {
+      foreach window [dict get $row_windows $key] {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set inside 1
+          break
+        }
       }
     }
     if {$inside} {

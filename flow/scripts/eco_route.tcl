@@ -3,7 +3,7 @@
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(NUM_CORES)
 
-read_db $build/eco/placed.odb
+read_db $build/eco/repaired.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -14,14 +14,18 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-set ::scan_free 1
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The constraints are read after the parasitics, because the port budgets
+# count from the mean clock arrival that the SDC takes when it is read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/eco/eco.spef
+read_spef -corner slow $build/eco/eco.spef
+read_spef -corner fast $build/eco/eco.spef
+set ::scan_free 1
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
 read_spef -corner slow $build/eco/eco.spef
 read_spef -corner fast $build/eco/eco.spef
 report_corner_slack "functional eco"

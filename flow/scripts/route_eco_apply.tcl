@@ -61,4 +61,4 @@ read_spef -corner fast $build/eco/route.spef
 report_corner_slack "route eco"
 report_design_area
 
-write_db $build/eco/teulon_urpf.odb
+write_db $build/eco/swapped.odb

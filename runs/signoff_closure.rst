@@ -1,0 +1,107 @@
+Sign-off of the closure rebuild
+===============================
+
+Run 32: whole sign-off run on run 31's layout
+---------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml --record -j 8`` (signoff 1.6d) on the final database of
+run 31 (``build/base/final``), at commit 09abf51 with the pending rows of that commit. It took
+1 h 54 min on 8 threads, beside other work. The tool's lines:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 100 s
+    PASS  structure    7 of 7 items passed, 105 s
+    PASS  design       14 of 14 items passed, 110 s
+    OPEN  bench        15 of 16 items passed, 242 s
+    PASS  equiv        6 of 6 items passed, 243 s
+    OPEN  coverage     1 of 2 items passed, 254 s
+    PASS  placement    4 of 4 items passed, 484 s
+    OPEN  mutants      0 of 1 items passed, 506 s
+    FAIL  gatesim      22 of 24 items passed, 636 s
+    PASS  grid         7 of 7 items passed, 843 s
+    PASS  crossings    5 of 5 items passed, 908 s
+    PASS  macros       7 of 7 items passed, 986 s
+    PASS  lvs          7 of 7 items passed, 999 s
+    OPEN  rtl          5 of 6 items passed, 1183 s
+    FAIL  drc          3 of 4 items passed, 2714 s
+    FAIL  electrical   13 of 14 items passed, 3577 s
+    PASS  parasitics   3 of 3 items passed, 3577 s
+    FAIL  slack        30 of 36 items passed, 3578 s
+    PASS  corners      11 of 11 items passed, 3578 s
+    PASS  power        4 of 4 items passed, 3820 s
+    PASS  exceptions   3 of 3 items passed, 5228 s
+    PASS  constrained  19 of 19 items passed, 5228 s
+    OPEN  clocks       14 of 16 items passed, 5228 s
+    PASS  sdc          21 of 21 items passed, 5229 s
+    PASS  ir           2 of 2 items passed, 6026 s
+    FAIL  routing      6 of 7 items passed, 6839 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF FAIL teulon_urpf-base (not signed off): 19 passed; failed: gatesim, routing, drc,
+    slack, electrical; open: bench, coverage, mutants, rtl, clocks; not applicable: frozen,
+    antenna, levels, faults, record
+
+What failed, item by item:
+
+* ``drc``, ``electrical`` and ``routing`` failed only on ``pending/*``: nothing failed under
+  their pending rows any more, so the rows were removed. The whole GDS passes the deck (no
+  M6.W.2 marker), no pin is over slew, load or fanout at any corner in either mode, and the
+  routing has no open, short, minimum-area or corner-spacing fault.
+* ``slack``: hold at input ports, ``upd_data`` to ``u_upd_port/write_data``, -12.9 ps at FF
+  (19 endpoints), -8.1 ps at SS and -7.4 ps at TT (7 endpoints), in both modes. Setup passes
+  at +7.2 ps. The capturing registers hang on the word gate's tree and are clocked about 30
+  ps after the register that the port budgets count from, and the input path is one buffer.
+  The route ECO of run 31 read +0.4 ps here because it read the constraints before the
+  parasitics, so its budgets counted from a register picked on unextracted arrivals.
+* ``clocks``: port skew passes (run 25 failed it at 66.1 ps). Clock-pin slew is 109.6 ps at
+  TT against 60 on 3 of 5,907 pins (run 25: 135.8 ps on 48). The three are among five
+  registers that the tree stage moved from their leaf buffer up to a level-4 net, which runs
+  between the leaf buffers, to clock them earlier.
+* ``gatesim``: run ``scan_reset`` fails on the synthesized and the final netlist at "res_valid
+  at edge 1 of a core reset", as it does on the RTL (the base's erratum, fixed in eco1). Two
+  pending rows now name these items.
+* ``bench``, ``coverage``, ``mutants``: the same erratum, under their pending rows.
+* ``rtl``: the ``tool:`` row, tried again: 16 of 5,680 registers (``lookup_ctx`` of each node
+  bank) differ on the final netlist, as on run 24's; ``equiv`` of the final netlist passes
+  (6 of 6).
+* ``ir``: static drop 1.49% on VDD and 2.78% on VSS with the bump pattern of
+  ``signoff/power_sources.toml``, on the grid of run 27.
+
+Before and after, by class, against run 25 (run 24's layout):
+
+=============  =====================================  ====================================
+Check          Run 25                                 Run 32
+=============  =====================================  ====================================
+routing        FAIL, 4 of 23 (64 opens, 28,722 M2     PASS on the layout (only the stale
+               minimum-area, 5,528 M3 corner-spacing) pending row failed)
+drc            FAIL, 2 of 10 (M6.W.2 491 markers and  PASS on the layout (only the stale
+               six rules from the lost ECO patches)   pending row failed)
+lvs            FAIL, 5 of 7                           PASS, 7 of 7
+parasitics     FAIL, 0 of 3                           PASS, 3 of 3
+electrical     FAIL, 7 of 13 (slew on 40 pins at SS)  PASS on the layout (only the stale
+                                                      pending row failed)
+clocks         FAIL, 13 of 16 (port skew 66.1 ps,     OPEN, 14 of 16 (port skew passes;
+               clock slew 135.8 ps on 48 pins)        clock slew 109.6 ps on 3 pins)
+slack          PASS, 36 of 36 (setup +8.2, hold +2.2) FAIL, 30 of 36 (setup +7.2, hold
+                                                      -12.9 ps at FF at upd_data ports)
+ir             PASS                                   PASS (1.49% VDD, 2.78% VSS)
+gatesim        PASS, 22 of 22                         FAIL, 22 of 24 (the new scan_reset
+                                                      run, base erratum)
+=============  =====================================  ====================================
+
+Run 33: clock-pin slew and hold repair on the routed layout
+-----------------------------------------------------------
+
+The base's route ECO is now three sessions (``flow/backend.mk``): the Vt swaps of run 31
+(``eco/swapped.odb``), then ``flow/scripts/route_fix.tcl``, then ``flow/scripts/eco_route.tcl``,
+which routes only the nets that the fix changed.
+
+``route_fix.tcl`` reads the parasitics that it extracts before the constraints, and times one
+corner, FF. It then reads the same 12.9 ps miss at ``upd_data[32]`` that sign-off read, where
+the route ECO had read +0.4 ps. It gives each register on a net that also drives clock
+buffers (five registers) a BUFx4 of its own beside it, and then puts BUFx2 (LVT) buffers in
+front of every data pin under 4 ps of hold, up to four each: 60 buffers on 23 endpoints, all
+``u_upd_port/write_data`` inputs. New cells are placed with every other cell locked, and the
+fill around them is taken out and put back.
