@@ -579,40 +579,35 @@ Revision eco1, update yield
 In the base a pending table write takes its bank in the first cycle it asks, ahead of every
 lookup. In ``eco1`` lookups keep the bank, and the write takes it in the first cycle in which
 no lookup asks for the bank, or in its 16th cycle of waiting at the latest. The update port
-holds a 4-bit wait counter (``write_wait``) for this, and the grant of each of the 20 banks
-takes one more term:
+holds a 4-bit wait counter (``write_wait``) for this. In its 16th cycle the write holds
+lookups off its bank, and in every cycle the write is granted its bank when no lookup reads
+the bank:
 
 .. code-block:: text
 
-   write_grant[b] = write_request[b] & (~lookup_request[b] | write_overdue)
+   write_hold[b]  = write_request[b] & write_overdue
+   write_grant[b] = write_request[b] & ~bank_read[b]
    write_overdue  = (write_wait == 15)
 
-Here ``lookup_request[b]`` is high in a cycle where a lookup asks for bank ``b``. A lookup asks
-for a node bank in a cycle where some walker holds a valid request for that bank (cycle A),
-and for a result bank in a cycle where result fetch holds a pending source or destination
-read of that bank (R2), whether or not that read could be issued in the cycle.
+For a node bank, ``bank_read[b]`` is the crossbar's read of bank ``b`` in the cycle (cycle
+A). For a result bank it is result fetch's source or destination read of that bank (R2). The
+crossbar and result fetch take ``write_hold`` where the base gave them the write term, so a
+lookup is held back only by an overdue write.
 
-Only the bank of the pending write needs ``lookup_request``, because at most one write is
-pending. In ``eco1`` the update port forms all 20 grants and holds ``write_bank``, the low four
-bits of the target, which it loads with the transfer. The request crossbar compares the bank of
-every valid walker request with ``write_bank``, result fetch compares its pending source and
-destination reads with bits 1:0, and each returns one bit. A bit that is high while the write
-goes to the other kind of bank gates nothing, because the grant still needs ``write_request``.
+A lookup asks for a node bank in a cycle where some walker holds a valid request for that
+bank, and for a result bank in a cycle where result fetch holds a pending source or
+destination read of that bank, whether or not that read could be issued in the cycle. The
+grant above gives the bank to the write exactly when no lookup asks for it, or when the write
+is overdue. When a walker asks for a bank and no overdue write holds it, the oldest walker
+asking for the bank is granted it, so the bank is read. When result fetch has a source read
+pending for a bank, that read is issued unless an overdue write holds the bank, and a pending
+destination read of a bank is issued unless the source read takes the same bank. In the 16th
+cycle the hold keeps every lookup off the bank, so no read takes it and the write is granted.
 
-Lookups are held back from a bank by a write only in its 16th cycle. The crossbar and result
-fetch therefore take, in place of the base's write term, a hold that comes from registers
-alone:
-
-.. code-block:: text
-
-   write_hold[b] = write_request[b] & write_overdue
-
-Holding lookups back with ``write_grant`` itself would give the same grants: before the 16th
-cycle the write is granted only when no lookup asks for its bank, and then there is no lookup
-to hold back. With ``write_hold`` the request compare stays off the crossbar's path to the
-SRAM address. It reaches only the write itself: the bank's write enable, its address select
-and the update port's registers. The crossbar keeps its input port and its grant logic from
-the base, which lets the ECO keep that logic in the layout.
+The grant needs no compare of the write's bank with the lookups' requests: it follows the
+crossbar's own read of the bank, one gate later. The hold comes from registers alone, so the
+lookups' grants don't wait for the write. The crossbar keeps its ports and its grant logic
+from the base, which lets the ECO keep that logic in the layout.
 
 The write is transferred on edge 0. Its first cycle of waiting is the cycle that follows edge
 0, the first cycle in which ``write_request`` is high, and its n-th cycle of waiting is the

@@ -1,66 +1,16 @@
---- a/rtl/req_xbar.sv
-+++ b/rtl/req_xbar.sv
-@@ -16,8 +16,9 @@
-   input  logic [N_WALKERS-1:0] walker_raise,
-   output logic [N_WALKERS-1:0] walker_grant,
- 
--  input  logic [N_BANKS-1:0]   write_request,
--  output logic [N_BANKS-1:0]   write_grant,
-+  input  logic [3:0]           write_bank,
-+  input  logic [N_BANKS-1:0]   write_grant,
-+  output logic                 lookup_request,
- 
-   output logic [N_BANKS-1:0]   bank_read,
-   output logic [7:0]           bank_row [N_BANKS],
-@@ -25,9 +26,6 @@
-   output node_ctx_t            bank_ctx [N_BANKS]
- );
- 
--  // write term, one per bank
--  assign write_grant = write_request;
--
-   // age order
-   // older[i][j] is high while walker i is older than walker j. Only the
-   // pairs i < j are flops, the lower triangle is their inverse.
-@@ -68,6 +66,17 @@
-     assign request_ctx[w] = request.ctx;
-   end
- 
-+  // walkers on the bank of the pending write
-+  logic [N_WALKERS-1:0] write_bank_wanted;
-+
-+  always_comb begin
-+    for (int w = 0; w < N_WALKERS; w++) begin
-+      write_bank_wanted[w] = walker_req_valid[w] & (request_bank[w] == write_bank);
-+    end
-+  end
-+
-+  assign lookup_request = |write_bank_wanted;
-+
-   // target bank, one-hot
-   logic [N_BANKS-1:0] target [N_WALKERS];
- 
 --- a/rtl/result_fetch.sv
 +++ b/rtl/result_fetch.sv
-@@ -20,8 +20,10 @@
-   input  logic [N_SLOTS-1:0]  slot_refused,
-   output logic [N_SLOTS-1:0]  slot_free,
+@@ -22,6 +22,7 @@
  
--  input  logic [N_RBANKS-1:0] write_request,
--  output logic [N_RBANKS-1:0] write_grant,
-+  input  logic [1:0]          write_bank,
-+  input  logic [N_RBANKS-1:0] write_grant,
+   input  logic [N_RBANKS-1:0] write_request,
+   output logic [N_RBANKS-1:0] write_grant,
 +  input  logic [N_RBANKS-1:0] write_hold,
-+  output logic                lookup_request,
    input  logic [7:0]          write_row,
    input  logic [127:0]        write_data,
  
-@@ -193,9 +195,11 @@
-   assign destination_bank = read_destination_word[1:0];
+@@ -194,8 +195,8 @@
    assign same_bank = source_bank == destination_bank;
    assign same_word = read_source_word == read_destination_word;
-+  assign lookup_request = (source_pending & (source_bank == write_bank))
-+                          | (destination_pending & (destination_bank == write_bank));
  
 -  assign source_go = source_pending & ~write_grant[source_bank];
 -  assign destination_alone = destination_pending & ~(source_pending & same_bank) & ~write_grant[destination_bank];
@@ -69,94 +19,67 @@
    assign destination_done = destination_alone | (destination_pending & source_pending & same_word & source_go);
  
    assign source_pending_next = source_pending & ~source_go;
-@@ -227,9 +231,6 @@
+@@ -227,8 +228,8 @@
      logic       read_destination;
      logic [7:0] read_row;
  
 -    // a pending write takes the bank ahead of every read
 -    assign write_grant[k] = write_request[k];
--
++    // a pending write takes the bank in a cycle in which no read takes it
++    assign write_grant[k] = write_request[k] & ~(read_source | read_destination);
+ 
      assign read_source = source_go & (source_bank == k);
      assign read_destination = destination_alone & (destination_bank == k);
-     assign read_row = read_source ? read_source_word[9:2] : read_destination_word[9:2];
 --- a/rtl/teulon_urpf.sv
 +++ b/rtl/teulon_urpf.sv
-@@ -134,28 +134,34 @@
-   end
- 
+@@ -136,6 +136,7 @@
    // update port
--  logic [N_TARGETS-1:0] write_request;
+   logic [N_TARGETS-1:0] write_request;
    logic [N_TARGETS-1:0] write_grant;
 +  logic [N_TARGETS-1:0] write_hold;
-+  logic [3:0]           write_bank;
-+  logic                 node_lookup_request;
-+  logic                 result_lookup_request;
    logic [7:0]           write_row;
    logic [127:0]         write_data;
    logic                 upd_refused;
-   logic                 upd_held;
- 
-   upd_port #(.N_SLOTS(N_SLOTS)) u_upd_port (
--    .clk           (clk),
--    .rst           (core_rst),
--    .scan_en       (scan_en),
--    .upd_valid     (upd_valid),
--    .upd_ready     (upd_ready),
--    .upd_data      (upd_data),
--    .write_request (write_request),
--    .write_grant   (write_grant),
--    .write_row     (write_row),
--    .write_data    (write_data),
--    .slot_busy     (slot_busy),
--    .slot_free     (slot_free),
--    .refused       (upd_refused),
--    .held          (upd_held)
-+    .clk                   (clk),
-+    .rst                   (core_rst),
-+    .scan_en               (scan_en),
-+    .upd_valid             (upd_valid),
-+    .upd_ready             (upd_ready),
-+    .upd_data              (upd_data),
-+    .write_grant           (write_grant),
-+    .write_hold            (write_hold),
-+    .write_bank            (write_bank),
-+    .node_lookup_request   (node_lookup_request),
-+    .result_lookup_request (result_lookup_request),
-+    .write_row             (write_row),
-+    .write_data            (write_data),
-+    .slot_busy             (slot_busy),
-+    .slot_free             (slot_free),
-+    .refused               (upd_refused),
-+    .held                  (upd_held)
-   );
- 
-   // request crossbar
-@@ -171,8 +177,10 @@
+@@ -150,6 +151,7 @@
+     .upd_data      (upd_data),
+     .write_request (write_request),
+     .write_grant   (write_grant),
++    .write_hold    (write_hold),
+     .write_row     (write_row),
+     .write_data    (write_data),
+     .slot_busy     (slot_busy),
+@@ -171,14 +173,20 @@
      .walker_req       (walker_req),
      .walker_raise     (walker_raise),
      .walker_grant     (walker_grant),
 -    .write_request    (write_request[N_BANKS-1:0]),
 -    .write_grant      (write_grant[N_BANKS-1:0]),
-+    .write_bank       (write_bank),
 +    // The crossbar's write term holds lookups back, so it takes the hold.
-+    .write_grant      (write_hold[N_BANKS-1:0]),
-+    .lookup_request   (node_lookup_request),
++    // Its grant output, a copy of that input, is not used.
++    .write_request    (write_hold[N_BANKS-1:0]),
++    .write_grant      (),
      .bank_read        (bank_read),
      .bank_row         (bank_row),
      .bank_walker      (bank_walker),
-@@ -221,8 +229,10 @@
-     .slot_mode        (slot_mode),
-     .slot_refused     (slot_refused),
+     .bank_ctx         (bank_ctx)
+   );
+ 
++  // A pending write takes its node bank in a cycle in which no walker reads
++  // it.
++  assign write_grant[N_BANKS-1:0] = write_request[N_BANKS-1:0] & ~bank_read;
++
+   // node banks
+   node_rsp_t bank_rsp [N_BANKS];
+ 
+@@ -223,6 +231,7 @@
      .slot_free        (slot_free),
--    .write_request    (write_request[N_TARGETS-1:N_BANKS]),
-+    .write_bank       (write_bank[1:0]),
+     .write_request    (write_request[N_TARGETS-1:N_BANKS]),
      .write_grant      (write_grant[N_TARGETS-1:N_BANKS]),
 +    .write_hold       (write_hold[N_TARGETS-1:N_BANKS]),
-+    .lookup_request   (result_lookup_request),
      .write_row        (write_row),
      .write_data       (write_data),
      .queue_free       (queue_free),
-@@ -237,6 +247,7 @@
+@@ -237,6 +246,7 @@
    logic [7:0] mode_read_index;
    logic [1:0] mode_read_value;
    logic       default_pass;
@@ -164,7 +87,7 @@
  
    verdict #(.RESULT_CREDITS(RESULT_CREDITS)) u_verdict (
      .clk              (clk),
-@@ -252,12 +263,17 @@
+@@ -252,12 +262,17 @@
      .mode_write_value (mode_write_value),
      .mode_read_index  (mode_read_index),
      .mode_read_value  (mode_read_value),
@@ -185,42 +108,15 @@
    logic [11:0] cross_address;
 --- a/rtl/upd_port.sv
 +++ b/rtl/upd_port.sv
-@@ -1,7 +1,8 @@
--// Update port. One update is held at a time. A write raises the request of
--// its bank from the edge of the transfer and leaves when the bank grants it.
--// A fence keeps the set of slots that were busy at its transfer and leaves
--// once each of them has been freed. A refused update stays for one cycle.
-+// Update port. One update is held at a time. A write asks for its bank from
-+// the edge of the transfer and is granted once no lookup asks for that bank,
-+// or in its 16th cycle of waiting. A fence keeps the set of slots that were
-+// busy at its transfer and leaves once each of them has been freed. A refused
-+// update stays for one cycle.
- module upd_port
-   import teulon_pkg::*;
- #(
-@@ -15,8 +16,11 @@
-   output logic                 upd_ready,
-   input  logic [143:0]         upd_data,
+@@ -17,6 +17,7 @@
  
--  output logic [N_TARGETS-1:0] write_request,
--  input  logic [N_TARGETS-1:0] write_grant,
-+  output logic [N_TARGETS-1:0] write_grant,
+   output logic [N_TARGETS-1:0] write_request,
+   input  logic [N_TARGETS-1:0] write_grant,
 +  output logic [N_TARGETS-1:0] write_hold,
-+  output logic [3:0]           write_bank,
-+  input  logic                 node_lookup_request,
-+  input  logic                 result_lookup_request,
    output logic [7:0]           write_row,
    output logic [127:0]         write_data,
  
-@@ -71,6 +75,7 @@
- 
-   // held update state
-   logic [N_TARGETS-1:0] write_pending;
-+  logic [N_TARGETS-1:0] write_request;
-   logic                 fence_pending;
-   logic [N_SLOTS-1:0]   fence_mask;
-   logic                 refused_pending;
-@@ -106,4 +111,52 @@
+@@ -106,4 +107,28 @@
    assign write_request = rst ? '0 : write_pending;
    assign refused = refused_pending & ~rst;
  
@@ -241,35 +137,11 @@
 +    end
 +  end
 +
-+  // write grant
-+  // At most one write is pending, so the crossbar and result fetch compare
-+  // their requests with the bank of that write (the low four bits of its
-+  // target) and each return one bit, which gates nothing while the write goes
-+  // to the other kind of bank. We form the grants here and not in the
-+  // crossbar, so that synthesis cannot fold the term into the walker grants
-+  // and the ECO keeps the crossbar logic of the base layout. The bank is
-+  // loaded with the transfer, enabled at D, to keep an encoder out of the
-+  // grant path.
-+  logic write_overdue;
-+
-+  always_ff @(posedge clk) begin
-+    if (transfer) begin
-+      write_bank <= target[3:0];
-+    end
-+  end
-+
-+  assign write_overdue = write_wait == 4'd15;
-+  assign write_grant[N_BANKS-1:0] = write_request[N_BANKS-1:0] & {N_BANKS{~node_lookup_request | write_overdue}};
-+  assign write_grant[N_TARGETS-1:N_BANKS] = write_request[N_TARGETS-1:N_BANKS]
-+                                            & {N_RBANKS{~result_lookup_request | write_overdue}};
-+
 +  // lookup hold
-+  // Lookups are kept off a bank only by an overdue write. The pending
-+  // write's bank is always the one in write_bank, so a write granted before
-+  // its 16th cycle has no lookup asking for its bank, and holding lookups
-+  // back with the grant would change nothing. The hold comes from registers
-+  // alone, so the lookup grants don't wait for the request compare, which
-+  // would otherwise lie on the crossbar's path to the SRAM address.
-+  assign write_hold = write_request & {N_TARGETS{write_overdue}};
++  // In its 16th cycle of waiting the write holds lookups off its bank, and
++  // the bank's grant, which needs no read of the bank in the cycle, goes to
++  // it. Before that, lookups are never held back, and a read of the bank
++  // keeps the write waiting. The hold comes from registers alone.
++  assign write_hold = write_request & {N_TARGETS{write_wait == 4'd15}};
 +
  endmodule

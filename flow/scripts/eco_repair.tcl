@@ -38,11 +38,13 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Global route gives every changed net a route, so the estimate comes from
-# global routing. The constraints are read after it, since the port budgets
-# count from the mean clock arrival that the SDC takes when it is read.
+# The estimate comes from placement. The global router's estimate failed
+# the repair here (EST-0104, inconsistent parasitics) once the session had
+# edited the database. The constraints are read after it, since the port
+# budgets count from the mean clock arrival that the SDC takes when it is
+# read.
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
@@ -98,6 +100,67 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# Far inputs
+# A new cell whose input is taken from a net of the start layout through
+# buffers and inverters that lie far from it (the plan picks any net with
+# the right function, such as an inverted reset inside another unit) gets
+# that input again from the chain's root: directly for an even count of
+# inversions, else through a new inverter beside the new cell.
+set reach [expr {30 * $dbu}]
+set far_inputs 0
+set detached {}
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$corner eq "slow"} {
+  foreach inst [$block getInsts] {
+    if {![new_cell [$inst getName]]} continue
+    lassign [cell_centre $inst] x y
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $free_nets [$net getName]]} continue
+      set root $net
+      set inversions 0
+      set far 0
+      while {1} {
+        set driver ""
+        foreach candidate [$root getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[new_cell [$cell getName]] || ![regexp {^(INV|BUF)x} $master -> kind]} break
+        lassign [cell_centre $cell] cx cy
+        if {abs($cx - $x) + abs($cy - $y) > $reach} {
+          set far 1
+        }
+        if {$kind eq "INV"} {
+          incr inversions
+        }
+        set root [[$cell findITerm A] getNet]
+      }
+      if {!$far || $root eq $net} continue
+      $iterm disconnect
+      dict set detached [$net getName] 1
+      if {$inversions % 2} {
+        incr far_inputs
+        eco_buffer $root {} INVx2_ASAP7_75t_SL "${revision}_root_$far_inputs" "${revision}_root_net_$far_inputs" \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+        $iterm connect [$block findNet "${revision}_root_net_$far_inputs"]
+      } else {
+        $iterm connect $root
+      }
+      puts "eco repair: [$inst getName]/[[$iterm getMTerm] getName] takes [$net getName] again from [$root getName], $inversions inversions"
+    }
+  }
+}
+puts "eco repair: $far_inputs inverters for far inputs"
 
 # Fan-out trees
 # A new net on the revision's critical list with more loads than the limit
@@ -159,10 +222,7 @@ if {$corner eq "slow"} {
 }
 puts "eco repair: $trees tree buffers"
 
-# The nets that the edits made get global routes before timing goes on.
-global_route -end_incremental
-global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 report_corner_slack "eco before repair ($corner)"
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -format full_clock_expanded -fields {fanout cap slew} -digits 1
@@ -252,6 +312,15 @@ while {[gets $stream name] >= 0} {
   dict set changed $name 1
 }
 close $stream
+foreach name [dict keys $detached] {
+  set net [$block findNet $name]
+  if {![dict exists $changed $name]} {
+    dict set changed $name 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {![new_cell [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
@@ -272,5 +341,5 @@ foreach name [lsort [dict keys $changed]] {
 }
 close $stream
 write_db $output
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_corner_slack "eco after placement ($corner)"
