@@ -487,6 +487,13 @@ class Plan:
         value = self.patched_values.get(net)
         candidates = [other for other in self.by_value.get(value, []) if other not in self.rewired_region
                       and self.existing(other) is not None]
+        # A net after a rewire has its new function in the start layout once
+        # the rewires are made. It serves where nothing outside that region
+        # does, unless the net sought feeds a rewire, which would close a loop.
+        if not candidates and informative(value):
+            region = [other for other in self.by_value.get(value, []) if other in self.rewired_region
+                      and self.existing(other) is not None]
+            candidates = [other for other in region if self.loop_free(net, other)]
         same = self.start_net_names.get(self.patched.names.get(net))
         if same in candidates:
             found = same
@@ -496,6 +503,29 @@ class Plan:
             found = self.structural(net, candidates)
         self.lookups[net] = found
         return found
+
+    def loop_free(self, net, candidate):
+        """Whether a start net after a rewire can stand for a patched net.
+
+        It can't where a rewire brings in a net that depends on the patched
+        net and the candidate lies after that rewire: the copy would close a
+        loop through the start layout's logic.
+        """
+        if not hasattr(self, "rewire_sources"):
+            self.rewire_sources = set(self.rewires.values())
+            self.after_sources = {}
+        sources = frozenset((downstream(self.patched, {net}) | {net}) & self.rewire_sources)
+        if not sources:
+            return True
+        if sources not in self.after_sources:
+            outputs = set()
+            for (name, pin), source in self.rewires.items():
+                if source in sources:
+                    cell = self.start.cells[name]
+                    outputs.update(other for key, other in cell["pins"].items()
+                                   if cell["directions"].get(key) == "output")
+            self.after_sources[sources] = downstream(self.start, outputs) | outputs
+        return candidate not in self.after_sources[sources]
 
     def structural(self, net, candidates):
         driver = self.patched.driver.get(net)

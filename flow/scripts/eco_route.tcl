@@ -54,17 +54,11 @@ foreach name $unrouted {
 puts "eco route: [llength $unrouted] nets without wires, [llength $extra] of them outside the changed set"
 set before [wire_prints $block]
 
-# Every net still holds its guides from the first global route, and the
-# router would read and split all of them (over 9 GB and 20 minutes here)
-# before skipping the routed nets. So only the nets to route keep theirs.
-set cleared 0
-foreach net [$block getNets] {
-  if {![dict exists $changed [$net getName]] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr cleared
-  }
-}
-puts "eco route: guides cleared on $cleared routed nets"
+# Every net keeps its guides from global routing. Without them, the router
+# took the wires of the routed nets as unguided and rerouted the whole
+# layout (run 33's first attempt: 1.26 million violations at 30% of its
+# first pass, 36 GB). With them, it reads every guide and then skips the
+# nets that are routed.
 
 # Fill out for the router
 # The 1.26 million fillers carry no signal pin but the router holds every
