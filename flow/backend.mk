@@ -35,6 +35,9 @@ $(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf_routed.odb 
 # A functional revision makes this database by its own ECO (flow/eco.mk).
 eco: $(FLOW_BUILD)/eco/teulon_urpf.odb
 
+ECO_ROUTE_FILES := flow/scripts/eco_route.sh flow/scripts/eco_route_write.tcl flow/scripts/eco_route_scratch.tcl \
+  flow/scripts/eco_route_read.tcl scripts/eco_route_def.py
+
 # The base's route ECO swaps Vt in place for setup and slew, then buffers the
 # hold misses at the fast corner, and routes only the buffers' nets.
 ifeq ($(REVISION_PATCHES),)
@@ -46,8 +49,8 @@ $(FLOW_BUILD)/eco/swapped.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/
 $(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/swapped.odb flow/scripts/route_fix.tcl flow/scripts/eco_place.tcl
 	$(OPENROAD) -log $(@D)/route_fix.log flow/scripts/route_fix.tcl
 
-$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb flow/scripts/eco_route.tcl
-	$(OPENROAD) -log $(@D)/eco_route.log flow/scripts/eco_route.tcl
+$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb $(ECO_ROUTE_FILES)
+	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route
 endif
 
 # final database and GDS

@@ -46,8 +46,8 @@ $(FLOW_BUILD)/eco/repaired_slow.odb: $(FLOW_BUILD)/eco/placed.odb flow/scripts/e
 $(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/repaired_slow.odb flow/scripts/eco_repair.tcl
 	ECO_CORNER=fast ECO_IN=$< ECO_OUT=$@ $(OPENROAD) -log $(@D)/eco_repair_fast.log flow/scripts/eco_repair.tcl
 
-$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb flow/scripts/eco_route.tcl
-	$(OPENROAD) -log $(@D)/eco_route.log flow/scripts/eco_route.tcl
+$(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb $(ECO_ROUTE_FILES)
+	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route
 
 # timing on extracted parasitics, in a session that writes no database
 $(FLOW_BUILD)/eco/eco.spef: $(FLOW_BUILD)/eco/teulon_urpf.odb flow/scripts/eco_timing.tcl flow/scripts/slack.tcl

@@ -105,3 +105,15 @@ buffers (five registers) a BUFx4 of its own beside it, and then puts BUFx2 (LVT)
 front of every data pin under 4 ps of hold, up to four each: 60 buffers on 23 endpoints, all
 ``u_upd_port/write_data`` inputs. New cells are placed with every other cell locked, and the
 fill around them is taken out and put back.
+
+Routing only the changed nets took three attempts. The router routes every net that has a
+guide: with the guides of the routed nets kept, its track assignment took all 567,000 wires
+of the layout, and with them cleared it took the routed nets' wires as unguided. Both times
+it reported 1.26 million violations at 30% of its first pass and held 36 GB, and both runs
+were stopped. ``flow/scripts/eco_route.sh`` now writes the edited layout as DEF, turns every
+routed net outside the changed set into a special net with the same shapes
+(``scripts/eco_route_def.py hold``), routes the changed nets in that scratch copy, and
+splices their routes into the full DEF, which is read back. A held net that the router's
+violations name is routed again in the next round, up to three rounds. On run 33 the first
+round routed the 92 changed nets in about ten minutes and left five shorts on M2 between new
+buffers' pins and held wires; the next round routes those five held nets again.
