@@ -50,7 +50,7 @@ $(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/swapped.odb flow/scripts/route
 	$(OPENROAD) -log $(@D)/route_fix.log flow/scripts/route_fix.tcl
 
 $(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb $(ECO_ROUTE_FILES)
-	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route
+	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route $(FLOW_BUILD)/eco/swapped.odb
 endif
 
 # final database and GDS

@@ -47,7 +47,7 @@ $(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/repaired_slow.odb flow/scripts
 	ECO_CORNER=fast ECO_IN=$< ECO_OUT=$@ $(OPENROAD) -log $(@D)/eco_repair_fast.log flow/scripts/eco_repair.tcl
 
 $(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb $(ECO_ROUTE_FILES)
-	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route
+	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route $(FLOW_BUILD)/start/teulon_urpf.odb
 
 # timing on extracted parasitics, in a session that writes no database
 $(FLOW_BUILD)/eco/eco.spef: $(FLOW_BUILD)/eco/teulon_urpf.odb flow/scripts/eco_timing.tcl flow/scripts/slack.tcl

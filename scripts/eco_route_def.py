@@ -149,10 +149,18 @@ def hold(args):
     widths = layer_widths(lines)
     nets = entries(lines, *ranges["NETS"])
     specials = entries(lines, *ranges["SPECIALNETS"])
+    start_statements = {}
+    if args.wires:
+        wire_lines, wire_ranges = read_sections(args.wires)
+        for name, text in entries(wire_lines, *wire_ranges["NETS"]):
+            if name not in changed:
+                start_statements[name] = split_entry(text)[1]
     kept = []
     held = []
     for name, text in nets:
         head, statements = split_entry(text)
+        if name not in changed and start_statements.get(name):
+            statements = start_statements[name]
         if name in changed or not statements:
             kept.append(head.rstrip() + " ;\n" if name in changed else text)
             continue
@@ -190,10 +198,26 @@ def splice(args):
             head, statements = split_entry(text)
             if statements:
                 routes[name] = text[len(head):].rstrip().rstrip(";").rstrip()
+    # Held nets take their wires from the start layout's DEF, where given:
+    # a session that extracted parasitics before it wrote its database drops
+    # the router's patches, and the start layout still has them.
+    start_wires = {}
+    if args.wires:
+        wire_lines, wire_ranges = read_sections(args.wires)
+        for name, text in entries(wire_lines, *wire_ranges["NETS"]):
+            head, statements = split_entry(text)
+            if statements and name not in changed:
+                start_wires[name] = text[len(head):].rstrip().rstrip(";").rstrip()
     nets = entries(lines, *ranges["NETS"])
     out_nets = []
     missing = []
+    from_start = 0
     for name, text in nets:
+        if name not in changed and name in start_wires:
+            head, statements = split_entry(text)
+            out_nets.append(head.rstrip() + "\n      " + start_wires[name] + " ;\n")
+            from_start += 1
+            continue
         if name in changed:
             head, statements = split_entry(text)
             if name not in routes:
@@ -206,7 +230,8 @@ def splice(args):
     out = lines[:ranges["NETS"][0] + 1] + out_nets + lines[ranges["NETS"][1]:]
     with open(args.out, "w") as stream:
         stream.writelines(out)
-    print(f"eco route def: {len(routes)} changed nets routed, {len(missing)} without a route")
+    print(f"eco route def: {len(routes)} changed nets routed, {len(missing)} without a route, "
+          f"{from_start} held nets with the start layout's wires")
     for name in missing[:20]:
         print(f"eco route def: no route for {name}")
     return 0
@@ -267,11 +292,13 @@ def main():
     holding.add_argument("full")
     holding.add_argument("changed")
     holding.add_argument("out")
+    holding.add_argument("--wires", help="DEF of the start layout, whose wires the held nets keep")
     splicing = commands.add_parser("splice")
     splicing.add_argument("full")
     splicing.add_argument("routed")
     splicing.add_argument("changed")
     splicing.add_argument("out")
+    splicing.add_argument("--wires", help="DEF of the start layout, whose wires the held nets keep")
     blaming = commands.add_parser("blame")
     blaming.add_argument("report")
     blaming.add_argument("changed")

@@ -54,6 +54,68 @@ proc new_cell {name} {
   return [expr {[string match "${revision}_*" $name] && ![string match "${revision}_FILL_*" $name]}]
 }
 
+# Far inputs
+# A new cell whose input is taken from a net of the start layout through
+# buffers and inverters that lie far from it (the plan picks any net with
+# the right function, such as an inverted reset inside another unit) gets
+# that input again from the chain's root: directly for an even count of
+# inversions, else through a new inverter beside the new cell.
+set reach [expr {30 * $dbu}]
+set far_inputs 0
+set detached {}
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$corner eq "slow"} {
+  foreach inst [$block getInsts] {
+    if {![new_cell [$inst getName]] || [[$inst getMaster] isSequential]
+        || ![regexp {^(AND|OR|NAND|NOR|AO|OA|AOI|OAI|INV|BUF|XOR|XNOR|MAJ)} [[$inst getMaster] getName]]} continue
+    lassign [cell_centre $inst] x y
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set root $net
+      set inversions 0
+      set far 0
+      while {1} {
+        set driver ""
+        foreach candidate [$root getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[new_cell [$cell getName]] || ![regexp {^(INV|BUF)x} $master -> kind]} break
+        lassign [cell_centre $cell] cx cy
+        if {abs($cx - $x) + abs($cy - $y) > $reach} {
+          set far 1
+        }
+        if {$kind eq "INV"} {
+          incr inversions
+        }
+        set root [[$cell findITerm A] getNet]
+      }
+      if {!$far || $root eq $net} continue
+      $iterm disconnect
+      dict set detached [$net getName] 1
+      if {$inversions % 2} {
+        incr far_inputs
+        eco_buffer $root {} INVx2_ASAP7_75t_SL "${revision}_root_$far_inputs" "${revision}_root_net_$far_inputs" \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+        $iterm connect [$block findNet "${revision}_root_net_$far_inputs"]
+      } else {
+        $iterm connect $root
+      }
+      puts "eco repair: [$inst getName]/[[$iterm getMTerm] getName] takes [$net getName] again from [$root getName], $inversions inversions"
+    }
+  }
+}
+puts "eco repair: $far_inputs inverters for far inputs"
+
 # Masters of the start layout's cells, to prove afterwards that the repair
 # changed none of them.
 set start_masters {}
@@ -100,67 +162,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-
-# Far inputs
-# A new cell whose input is taken from a net of the start layout through
-# buffers and inverters that lie far from it (the plan picks any net with
-# the right function, such as an inverted reset inside another unit) gets
-# that input again from the chain's root: directly for an even count of
-# inversions, else through a new inverter beside the new cell.
-set reach [expr {30 * $dbu}]
-set far_inputs 0
-set detached {}
-proc cell_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-if {$corner eq "slow"} {
-  foreach inst [$block getInsts] {
-    if {![new_cell [$inst getName]]} continue
-    lassign [cell_centre $inst] x y
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [dict exists $free_nets [$net getName]]} continue
-      set root $net
-      set inversions 0
-      set far 0
-      while {1} {
-        set driver ""
-        foreach candidate [$root getITerms] {
-          if {[$candidate isOutputSignal]} {
-            set driver $candidate
-          }
-        }
-        if {$driver eq ""} break
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[new_cell [$cell getName]] || ![regexp {^(INV|BUF)x} $master -> kind]} break
-        lassign [cell_centre $cell] cx cy
-        if {abs($cx - $x) + abs($cy - $y) > $reach} {
-          set far 1
-        }
-        if {$kind eq "INV"} {
-          incr inversions
-        }
-        set root [[$cell findITerm A] getNet]
-      }
-      if {!$far || $root eq $net} continue
-      $iterm disconnect
-      dict set detached [$net getName] 1
-      if {$inversions % 2} {
-        incr far_inputs
-        eco_buffer $root {} INVx2_ASAP7_75t_SL "${revision}_root_$far_inputs" "${revision}_root_net_$far_inputs" \
-          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
-        $iterm connect [$block findNet "${revision}_root_net_$far_inputs"]
-      } else {
-        $iterm connect $root
-      }
-      puts "eco repair: [$inst getName]/[[$iterm getMTerm] getName] takes [$net getName] again from [$root getName], $inversions inversions"
-    }
-  }
-}
-puts "eco repair: $far_inputs inverters for far inputs"
 
 # Fan-out trees
 # A new net on the revision's critical list with more loads than the limit

@@ -9,19 +9,25 @@
 # name (a new cell's pin under its wire) is routed again in the next round,
 # up to three rounds. The routes are then spliced into the full layout's DEF,
 # which is read back into a database.
-# Usage: eco_route.sh IN.odb CHANGED_NETS OUT.odb WORK_DIR
+# The held nets keep the wires of START.odb, the routed layout before the
+# edits, since a session that extracts parasitics before writing its
+# database drops the router's patches.
+# Usage: eco_route.sh IN.odb CHANGED_NETS OUT.odb WORK_DIR START.odb
 set -euo pipefail
-in=$1 changed=$2 out=$3 work=$4
+in=$1 changed=$2 out=$3 work=$4 start=$5
 mkdir -p "$work"
 OPENROAD=${OPENROAD_EXE:-openroad}
 threads=${NUM_CORES:-8}
 ECO_IN=$in ECO_FULL_DEF=$work/full.def \
   $OPENROAD -no_init -no_splash -threads "$threads" -exit -log "$work/write.log" flow/scripts/eco_route_write.tcl
+ECO_IN=$start ECO_FULL_DEF=$work/start.def \
+  $OPENROAD -no_init -no_splash -threads "$threads" -exit -log "$work/write_start.log" flow/scripts/eco_route_write.tcl
 cp "$changed" "$work/changed_0.txt"
 round=0
 while true; do
   round=$((round + 1))
-  python3 scripts/eco_route_def.py hold "$work/full.def" "$work/changed_$((round - 1)).txt" "$work/held.def" \
+  python3 scripts/eco_route_def.py hold --wires "$work/start.def" "$work/full.def" "$work/changed_$((round - 1)).txt" \
+    "$work/held.def" \
     | tee "$work/hold_$round.log"
   ECO_HELD_DEF=$work/held.def ECO_ROUTED_DEF=$work/routed.def ECO_WORK=$work \
     $OPENROAD -no_init -no_splash -threads "$threads" -exit -log "$work/scratch_$round.log" flow/scripts/eco_route_scratch.tcl
@@ -36,7 +42,7 @@ while true; do
     exit 1
   fi
 done
-python3 scripts/eco_route_def.py splice "$work/full.def" "$work/routed.def" "$work/changed_$round.txt" \
-  "$work/spliced.def" | tee "$work/splice.log"
+python3 scripts/eco_route_def.py splice --wires "$work/start.def" "$work/full.def" "$work/routed.def" \
+  "$work/changed_$round.txt" "$work/spliced.def" | tee "$work/splice.log"
 ECO_SPLICED_DEF=$work/spliced.def ECO_OUT=$out ECO_WORK=$work \
   $OPENROAD -no_init -no_splash -threads "$threads" -exit -log "$work/read.log" flow/scripts/eco_route_read.tcl

@@ -9,12 +9,20 @@ foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 # Before the tree: ideal clocks and placement parasitics. On the routed
-# database (STAGE=final): propagated clocks and the SPEF that the repair stage
-# on the routed database extracted last.
+# database (STAGE=final): propagated clocks and parasitics extracted from the
+# final database here. The constraints are read after the parasitics, since
+# the port budgets count from the mean clock arrival that the SDC takes when
+# it is read. (A SPEF of an earlier stage misses the nets that later repairs
+# changed.)
 if {$stage eq "final"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file mkdir $build/own
+  write_spef $build/own/step_paths.spef
+  read_spef $build/own/step_paths.spef
   set ::clock_tree_built 1
   read_sdc flow/constraints/func.sdc
-  read_spef $build/eco/[expr {[file exists $build/eco/teulon_urpf.spef] ? "teulon_urpf.spef" : "route.spef"}]
+  read_spef $build/own/step_paths.spef
 } else {
   read_sdc flow/constraints/func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
