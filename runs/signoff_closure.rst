@@ -116,4 +116,22 @@ routed net outside the changed set into a special net with the same shapes
 splices their routes into the full DEF, which is read back. A held net that the router's
 violations name is routed again in the next round, up to three rounds. On run 33 the first
 round routed the 92 changed nets in about ten minutes and left five shorts on M2 between new
-buffers' pins and held wires; the next round routes those five held nets again.
+buffers' pins and held wires. The second round routed those five held nets again, and a
+clock net (``clknet_4_6_0_u_upd_port/word_clk``) whose escaped name the first version of the
+script had mangled; it ended with 0 violations, and ``check_antennas`` found none.
+
+The first final database of run 33 failed ``lvs`` in the whole sign-off run (4 shapes of the
+database missing from the GDS). ``route_fix.tcl`` extracts parasitics before it writes its
+database, which drops the router's patches: 495 RECT patches were left of 117,292. The run
+was stopped after ``rtl``. The splice now takes the held nets' wires from the routed start
+layout (``eco/swapped.odb``), which has its patches, and the final DEF has 117,417. The
+routes of the changed nets were made in the scratch copy with the held nets' shapes without
+their patches; ``eco_route.sh`` now holds the start layout's wires in the scratch copy too,
+which was not run again here.
+
+The database read back from the DEF is flat: the 428 module instances of the synthesized
+hierarchy are gone, and the cells keep their full names. A timing session that writes a
+SPEF from it and reads it back could not find 1,001 of the SPEF's net and pin names
+(``u_apb_regs`` and ``g_bank[3]`` nets among them), and read +41.0 ps of setup and -25.5 ps
+of hold at SS, against +7.2 ps and positive hold on run 31's hierarchical database. These
+figures are not used.

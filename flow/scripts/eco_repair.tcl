@@ -229,7 +229,7 @@ report_corner_slack "eco before repair ($corner)"
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -format full_clock_expanded -fields {fanout cap slew} -digits 1
 if {$corner eq "slow"} {
   keep_start_cells 1
-  repair_timing -setup -setup_margin 15 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  repair_timing -setup -setup_margin 15 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -verbose
   keep_start_cells 0
 } else {
