@@ -42,6 +42,10 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 29   ad60f31  8      global route  -3.4      -7.1      2.1            0         -    -           closure_rebuild.rst
 30   ad60f31  8      detail route  1.7       0.0       0.4            0         0    36,626      closure_rebuild.rst
 31   1422810  8      route ECO     7.2       0.0       0.4            0         0    36,626      closure_rebuild.rst
+32   09abf51  8      sign-off      7.2       -         -12.9          -         -    -           signoff_closure.rst
+33   be7aa57  8      route fix     -         -         -              -         0    -           signoff_closure.rst
+34   be7aa57  8      sign-off      2.0       -         2.0            -         5    -           signoff_closure.rst
+35   be7aa57 8      route fix     -         -         -              -         0    -           signoff_closure.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -109,6 +113,16 @@ is the route ECO on it: 4 Vt swaps took setup from +1.7 to +7.2 ps at SS, and no
 driver needed one. Its hold figure is from one corner at a time (FF +0.4 ps, SS +2.2 ps,
 shift mode at FF +10.3 ps), because the ECO's own session, with both corners loaded, reads
 -15.8 ps at FF on the same parasitics.
+
+Run 32 is the whole ``signoff`` run on run 31's layout. Run 33 is the route fix on it: own
+buffers for five registers on level-4 clock nets and 60 hold buffers at the ``upd_data``
+inputs, with only the changed nets routed again in a scratch copy (two rounds, 0 router
+violations); its DRC column is the router's. Run 34 is the whole ``signoff`` run on run 33's
+layout; its slack is sign-off's own, and its DRC column counts the deck's markers (corner
+spacing on M2 and M3 beside the new wires, which were routed without the held nets'
+patches in view). Run 35 routes the same changes again with the patches held. Run 36, the whole ``signoff``
+run on run 35's layout, was cut off with its machine before it ended; its build folder was
+lost, so it has no verdict and no row.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

@@ -135,3 +135,66 @@ SPEF from it and reads it back could not find 1,001 of the SPEF's net and pin na
 (``u_apb_regs`` and ``g_bank[3]`` nets among them), and read +41.0 ps of setup and -25.5 ps
 of hold at SS, against +7.2 ps and positive hold on run 31's hierarchical database. These
 figures are not used.
+
+Run 34: whole sign-off run on run 33's layout
+---------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml --record -j 12`` on run 33's final database, at
+commit be7aa57 with the pending rows of that commit (1 h 1 min). The tool's lines:
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  design       14 of 14 items passed, 87 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    OPEN  coverage     1 of 2 items passed, 168 s
+    OPEN  bench        15 of 16 items passed, 174 s
+    N/A   antenna      the kit has no antenna rules
+    OPEN  mutants      0 of 1 items passed, 235 s
+    PASS  crossings    5 of 5 items passed, 242 s
+    PASS  placement    4 of 4 items passed, 358 s
+    OPEN  gatesim      22 of 24 items passed, 470 s
+    PASS  grid         7 of 7 items passed, 565 s
+    PASS  lvs          7 of 7 items passed, 750 s
+    OPEN  rtl          5 of 6 items passed, 875 s
+    PASS  macros       7 of 7 items passed, 1020 s
+    PASS  electrical   13 of 13 items passed, 1377 s
+    PASS  parasitics   3 of 3 items passed, 1382 s
+    PASS  corners      11 of 11 items passed, 1383 s
+    PASS  slack        36 of 36 items passed, 1383 s
+    PASS  power        4 of 4 items passed, 1464 s
+    FAIL  drc          3 of 5 items passed, 1502 s
+    PASS  constrained  19 of 19 items passed, 1900 s
+    FAIL  clocks       16 of 17 items passed, 1900 s
+    PASS  exceptions   3 of 3 items passed, 1900 s
+    PASS  sdc          21 of 21 items passed, 1901 s
+    PASS  ir           2 of 2 items passed, 2401 s
+    FAIL  routing      5 of 7 items passed, 3677 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL teulon_urpf-base (not signed off): 21 passed; failed: routing, drc, clocks; open: bench, coverage, mutants, gatesim, rtl; not applicable: frozen, antenna, levels, faults, record
+
+* ``slack`` passes 36 of 36: setup +2.0 ps at SS, hold +2.0 ps at FF, +14.1 ps at SS and
+  +8.4 ps at TT, the same in shift mode.
+* ``clocks`` passes every item of the layout (port skew and clock-pin slew); it failed only
+  on its stale pending row, which is removed.
+* ``drc`` fails on 2 M2.S.6 and 3 M3.S.6 corner-spacing markers, and ``routing`` on 4 M2 and
+  14 M3 corner-spacing faults, all between nets that the route fix routed again (the hold
+  buffers' nets and the level-4 clock nets that lost a register) and their neighbours. The
+  scratch copy of run 33 held the neighbours' wires without their patches.
+* The other fails and opens are the listed pending items: the ``res_valid`` erratum (bench,
+  coverage, mutants, gatesim) and the ``rtl`` ``tool:`` row (16 of 5,680 registers).
+
+Run 35 routes the same changes again with the held nets' wires and patches taken from the
+routed start layout in the scratch copy (``eco_route.sh`` as committed): two rounds, 0 router
+violations, 0 antenna faults, 117,417 patches in the final DEF.
+
+Run 36, the whole ``signoff`` run on run 35's layout, was started and then cut off with its
+machine before any check had ended. The build folder was lost with it, so run 35's layout
+was not judged, and the base is built again from the committed flow.

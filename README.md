@@ -23,11 +23,11 @@ the SRAMs' power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | flow figures on the rebuild: setup +7.2 ps at SS after 4 Vt swaps, hold +0.4 ps at FF and +2.2 ps at SS (one corner at a time); sign-off `slack` on run 24's layout passed 36 of 36 (setup +8.2, hold +2.2 ps) | runs 25 and 31 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 32.2 ps at SS (`u_verdict/res_valid`, early), 22.9 at TT, 17.7 at FF | run 31, `scripts/clock_report.tcl` |
-| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.7 to 91.1 ps at SS (5 of 20 outside, each with 17.7 ps or more of cycle A and 74 ps or more of cycle B slack), 20.8 to 58.5 ps at FF | run 31, `scripts/clock_report.tcl`, `make step-paths` |
-| Static IR drop, densest 50 um tile | 3% per rail | run 27's grid: 1.27% VDD, 1.22% VSS on the tile, worst point 1.30% and 1.75% (on run 24's routing; vectorless estimate); run 24's grid: 1.13% and 1.07% | runs 24 and 27, `scripts/ir_tile.tcl` |
-| Vt mix | SLVT <= 35% of cells | 19.4% of 62,427 cells in the final netlist | run 31, `scripts/vt_mix.py` |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36 on run 33's layout: setup +2.0 ps at SS, hold +2.0 ps at FF (func and shift); run 31's layout had missed hold by 12.9 ps at the `upd_data` ports (run 32) | run 34 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 20.0 ps at SS, 15.8 at TT, 13.4 at FF (`u_upd_port/write_data[82]`, early); sign-off's port skew passes | run 33, `scripts/clock_report.tcl`; run 34 |
+| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.7 to 91.2 ps at SS (5 of 20 outside: banks 0, 3 and 10 below, 14 and 15 above), 25.5 to 70.2 at TT, 20.8 to 58.5 at FF; sign-off `slack` passes at every corner | run 33, `scripts/clock_report.tcl`; run 34 |
+| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.20% VDD, 1.09% VSS; worst point 1.20% and 1.91% (vectorless estimate) | run 33, `scripts/ir_tile.tcl` |
+| Vt mix | SLVT <= 35% of cells | 19.4% of 62,492 cells in the final netlist | run 33, `scripts/vt_mix.py` |
 | Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros); 49% after routing and repair (36,626 um2) | runs 27 and 30 |
 | Outline | 1.4:1, long side west | core 231.768 x 324.54 um (1.400:1), die 236.088 x 328.86 um | run 11 |
 | Macro channels | >= 12 um | 12.92 um | run 11 |
@@ -38,27 +38,36 @@ the SRAMs' power are estimates.
 | IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
 | IPv6 pair latency | <= 66 cycles | 58 | bench `+test=latency` |
 | Trie step | <= 5 cycles | 4 | bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 31, `scripts/scan_shift.sh` |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 33, `scripts/scan_shift.sh` |
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff` run on a routed layout (run 25,
-on run 24's layout) ended SIGNOFF FAIL (failed: routing, drc, lvs, parasitics, clocks,
-electrical; open: rtl). Runs 27 to 31 rebuild the frozen RTL from the floorplan on with the
-fixes for every class of those failures and route it once (`runs/closure_rebuild.rst`): 0
-router violations, 0 antenna faults, setup met after the route ECO. The whole `signoff` run
-has not yet been repeated on that layout, so the figures of the table come from the flow's
-own timing and the project's own checks on run 31, and the sign-off figures named in a row
-are from run 25.
+The design is **not signed off**. Figures in this README come from the runs of commit
+be7aa57 (runs 33 to 35) unless a row names another run. The last whole `signoff` run (run 34, on run
+33's layout) failed only `drc`, on five corner-spacing markers next to wires that the route
+fix had added, and its listed open items (`signoff/pending`). Run 35 routes the route fix's
+nets again with the layout's patches in view; the whole `signoff` run on
+run 35's layout (run 36) was cut off with its machine before it ended, and the build folder
+was lost with it, so run 35's layout has no sign-off verdict. The base is rebuilt from
+the committed flow (run 37 onward).
 
-**RTL freeze**: the RTL is frozen at commit 815d647. From here on an RTL change needs a
-reason from a report, a review finding or a failing test. The new bench run `scan_reset`
-found a real erratum of the frozen RTL: `res_valid` can be high in the first cycle of a core
-reset, against the interface's core reset rule. The base keeps it as a listed miss (bench,
-and with it coverage and mutants, in `signoff/pending`), and revision `eco1` fixes it
-(`runs/mutants.rst`).
+Closure of the base (`runs/signoff_closure.rst`, `runs/closure_rebuild.rst`):
+- The whole `signoff` run on run 31's layout (run 32) passed routing, drc, lvs, parasitics
+  and electrical, which run 25 had failed, and the grid's M6.W.2 markers are gone. It failed
+  hold at the `upd_data` ports (-12.9 ps at FF) and clock-pin slew on 3 pins (109.6 ps at
+  TT). The route ECO had read +0.4 ps of hold there because it read the constraints before
+  the parasitics; `route_fix.tcl` reads them after, and then sees the same miss.
+- Run 33 adds a route fix to the base's route ECO: a buffer of its own for each of the five
+  registers that the tree had hung on level-4 nets, and 60 hold buffers on 23 `write_data`
+  inputs. Only the changed nets are routed again (`flow/scripts/eco_route.sh`), in a scratch
+  copy where every other routed net is a special net; on this block the router otherwise
+  reroutes the whole layout. On run 33's layout (run 34), `slack` passes 36 of 36 (setup
+  +2.0 ps at SS, hold +2.0 ps at FF), and `clocks`, `electrical`, `parasitics`, `lvs`,
+  `grid`, `ir` and `power` pass.
+- The own checks on run 33's final database pass, except the SRAM clock window of the
+  clock report (5 of 20 SRAMs outside 40 to 80 ps at SS; sign-off slack passes with them).
 
-Closed:
+Closed, from earlier runs:
 - RTL of every unit at full size, the reference model and table generator, and the
   self-checking testbench with twelve runs, with the figures above. Findings S1 to S3 of the
   second reading of the plan (`doc/design_review.rst`), each with its bench check.
@@ -84,27 +93,32 @@ Closed:
   cycles in `eco1`).
 - Review findings B1 to B4 have their runs (`doc/design_review.rst`).
 - CI (`make ci`) passed in a fresh clone at commit 0a4b10c with an empty HOME, 14 of 14
-  steps, in 32 minutes on 3 threads for the bench and 3 for the flow, while detailed routing
-  held 10 of the 15 cores. The flow now stops at global placement and runs beside the bench.
+  steps, in 32 minutes on 3 threads for the bench and 3 for the flow.
 
 Open:
-- The whole `signoff` run (and `make signoff` from a clean checkout) on run 31's layout.
-- Detailed routing took 3 h 8 min (run 23: 3 h 16 min) against the two-hour aim; each pass
-  left a sixth to two fifths fewer violations, but the second pass still took 71 minutes.
-- Hold at FF is thin on the flow's extraction (+0.4 ps).
-- Clock report: on run 31 the port registers sit within 32.2 ps of the mean at SS
-  (`u_verdict/res_valid`, early; 30 ps is the flow's own window, sign-off's is 50 ps).
-- Clock report: 5 of 20 SRAM clock pins lie outside 40 to 80 ps at SS on run 31 (33.7 to
-  38.1 ps below, 82.9 and 91.1 above). Each of them keeps at least 17.7 ps of cycle A and 74
-  ps of cycle B slack, so the window is tighter than timing needs at those banks; it was not
-  yet derived again from the routed paths.
-- `rtl` (`signoff/pending`, a `tool:` row): the check fails a placed netlist that `equiv`
-  proves equal to the synthesized one, which itself passes `rtl`; not yet retried on the rebuild.
-- The functional ECOs: the ECO stage plans, rewires and places (`flow/eco.mk`), but its
-  detailed routing of the changed nets has not finished within the 10 GB it was given while
-  the base was routing. `eco1`'s plan needs 165 new cells against the limit of 300, after
-  its grants moved into the update port (it needed 1,758 when the crossbar formed them), and
-  its new grant path is likely to need repair at SS. Neither revision has a layout yet.
+- `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
+  `res_valid` erratum, which the new run `scan_reset` finds and revision `eco1` fixes. The
+  base can't be signed off with it; its rows name each item.
+- `rtl` (`signoff/pending`, a `tool:` row, tried again on runs 32 and 34): 16 of 5,680
+  registers (`lookup_ctx` of each node bank) differ on the final netlist, which `equiv`
+  proves equal to the synthesized netlist, and `make rtl-synth` passes `rtl` on that netlist.
+- Clock report: the SRAM clock window (above); the window was not derived again from the
+  routed cycle A and B paths.
+- The final database that `eco_route.sh` reads back from DEF is flat (the synthesized
+  module hierarchy is gone). Sign-off's own timing on it passes, but a timing session that
+  writes its own SPEF and reads it back misses 1,001 names, so the flow's own timing figures
+  on it are not used.
+- Detailed routing took 3 h 8 min (run 30) against the two-hour aim.
+- Revision `eco1`: its RTL now grants a write from the crossbar's own bank read and holds
+  lookups with a register-only term, which the bench passes with the same figures, and the
+  ECO plan needs 115 new cells (4 registers). The ECO stage placed it on run 33's layout, and
+  the timing repair of the new logic read -270 ps at SS on placement parasitics after sizing
+  (from the core reset through the new write hold into result fetch's clock-gate enable, and
+  through the new grants into the SRAM selects), so
+  the revision was not routed or signed off. `eco2` was not started. No hand-off views of
+  run 33 were written, and v1.0 is not tagged.
+- CI was last run at commit 0a4b10c (14 of 14 steps, 32 minutes); it was not run on the
+  commits of this status.
 
 ## Layout of the repository
 
@@ -139,10 +153,10 @@ off.
 | `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
 | `make grt` | global route with repair at global-route parasitics |
 | `make route` | detailed route from the `grt` database, then fill |
-| `make eco` | setup repair on the routed database by Vt swap in place, on extracted parasitics (`ECO_REPAIR=0`: extraction only) |
+| `make eco` | the base's route ECO: setup and slew repair by Vt swap in place on extracted parasitics (`ECO_REPAIR=0`: extraction only), then the route fix (own buffers for registers on level-4 clock nets, hold buffers at FF) with only its nets routed again |
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
 | `make signoff` | the whole flow to GDS, `signoff run --record` and the project's own checks on the final layout (hours) |
-| `make REV=eco1 eco-plan eco-final` | the functional ECO of a revision on the routed database before it (not yet complete, see Status) |
+| `make REV=eco1 eco-plan eco-final` | the functional ECO of a revision on the routed database before it: plan, edits and placement, repair of the new logic, routing of the changed nets, final files and the cell count (not yet run to the end, see Status) |
 | `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final database |
 | `make step-paths` | worst setup path of each trie-step cycle and port group on the final database |
 | `make rtl-synth` | the `rtl` check on the synthesized netlist, which stands in for the `rtl` check of the final netlist |
