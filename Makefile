@@ -4,6 +4,11 @@ NUM_CORES ?= 8
 REV ?= base
 SIGNOFF_CONFIG := signoff/teulon_urpf.toml
 
+# A stage is redone when its inputs' content changes, not their dates: files
+# whose content is as recorded in the build folder get their recorded dates
+# back before make compares them (scripts/content_stamps.py).
+CONTENT_STAMPS := $(shell python3 scripts/content_stamps.py restore build)
+
 .PHONY: all test ci model cases bench revision-bench mutants coverage early checks signoff rtl-synth clean
 
 all: place
