@@ -197,6 +197,8 @@ SIGNATURE_BITS = 8192
 MASK = (1 << SIGNATURE_BITS) - 1
 MIXED = 16
 COVER_LIMIT = 16
+# gates by which a reused start net may be deeper than the patched net
+DEPTH_MARGIN = 2
 
 
 def informative(value):
@@ -249,6 +251,35 @@ def downstream(flat, nets):
                     fed.add(other)
                     queue.append(other)
     return fed
+
+
+def logic_depth(flat):
+    """Gates between each net and the registers, ports and macros before it."""
+    depth = {}
+    for start in list(flat.driver):
+        if start in depth:
+            continue
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in depth:
+                stack.pop()
+                continue
+            driver = flat.driver.get(net)
+            if driver is None or driver[0] == "port" or kind(flat.cells[driver[0]]["master"]) != "logic":
+                depth[net] = 0
+                stack.pop()
+                continue
+            cell = flat.cells[driver[0]]
+            inputs = [other for pin, other in cell["pins"].items() if cell["directions"].get(pin) != "output"]
+            missing = [other for other in inputs if other not in depth]
+            if missing:
+                depth[net] = None
+                stack.extend(missing)
+                continue
+            depth[net] = 1 + max((depth[other] or 0 for other in inputs), default=0)
+            stack.pop()
+    return depth
 
 
 def seed_value(label):
@@ -377,6 +408,11 @@ class Plan:
             self.by_value.setdefault(value, []).append(net)
         self.start_net_names = {name: net for net, name in start.names.items()}
         self.lookups = {}
+        # A start net stands for a patched net only if it is not much deeper
+        # in logic, so that the ECO doesn't take a late net of another unit
+        # that happens to carry the same function.
+        self.start_depth = logic_depth(start)
+        self.patched_depth = logic_depth(patched)
 
     def canonical(self, name):
         for prefix in self.earlier:
@@ -494,11 +530,13 @@ class Plan:
             region = [other for other in self.by_value.get(value, []) if other in self.rewired_region
                       and self.existing(other) is not None]
             candidates = [other for other in region if self.loop_free(net, other)]
+        limit = (self.patched_depth.get(net) or 0) + DEPTH_MARGIN
+        candidates = [other for other in candidates if (self.start_depth.get(other) or 0) <= limit]
         same = self.start_net_names.get(self.patched.names.get(net))
         if same in candidates:
             found = same
         elif candidates and informative(value):
-            found = candidates[0]
+            found = min(candidates, key=lambda other: (self.start_depth.get(other) or 0, other))
         elif candidates:
             found = self.structural(net, candidates)
         self.lookups[net] = found
@@ -575,16 +613,33 @@ class Plan:
             if driver is None or driver[0] == "port":
                 raise SystemExit(f"eco plan: net {self.patched.names.get(net, net)} has no driver in the start layout")
             cell, pin = driver
+            # A buffer of the patched netlist is not copied: its net is its
+            # input's. The ECO's repair sizes and buffers the new nets.
+            if family(self.patched.cells[cell]["master"]) in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                reference = self.realize(self.patched.cells[cell]["pins"]["A"])
+                self.memo[net] = reference
+                return reference
             cell_kind = kind(self.patched.cells[cell]["master"])
             if cell_kind not in ("logic", "tie", "register") or \
                     (cell_kind == "register" and self.start_name(cell) is not None):
                 raise SystemExit(f"eco plan: {cell} ({pin}) does not match the start layout")
             reference = f"new:{self.net_name(net)}"
             self.memo[net] = reference
-            if not self.cover(net, cell):
+            # A cell whose inputs all exist already is copied as one cell,
+            # which no cover tree beats.
+            if self.inputs_exist(cell) or not self.cover(net, cell):
                 self.copy(cell)
         self.memo[net] = reference
         return reference
+
+    def inputs_exist(self, cell_name):
+        cell = self.patched.cells[cell_name]
+        for pin, net in cell["pins"].items():
+            if cell["directions"].get(pin) == "output" or net < 2:
+                continue
+            if net not in self.memo and self.existing(self.lookup(net)) is None:
+                return False
+        return True
 
     # A net that the start lacks may still be the OR of a few start nets (a
     # reduction over one-hot selects, say), or the AND. Such a net is built
@@ -605,8 +660,10 @@ class Plan:
                 if driver[0].startswith(scope) and informative(other_value):
                     pool.append((other, other_value))
             self.pools[scope] = pool
+        limit = (self.patched_depth.get(net) or 0) + DEPTH_MARGIN - 1
         for gate, target in (("OR", value), ("AND", ~value & MASK)):
-            parts = [(other, other_value if gate == "OR" else ~other_value & MASK) for other, other_value in pool]
+            parts = [(other, other_value if gate == "OR" else ~other_value & MASK) for other, other_value in pool
+                     if (self.start_depth.get(other) or 0) <= limit]
             parts = [(other, part) for other, part in parts if part and not part & ~target]
             chosen = []
             covered = 0
