@@ -45,7 +45,13 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 32   09abf51  8      sign-off      7.2       -         -12.9          -         -    -           signoff_closure.rst
 33   be7aa57  8      route fix     -         -         -              -         0    -           signoff_closure.rst
 34   be7aa57  8      sign-off      2.0       -         2.0            -         5    -           signoff_closure.rst
-35   be7aa57 8      route fix     -         -         -              -         0    -           signoff_closure.rst
+35   be7aa57  8      route fix     -         -         -              -         0    -           signoff_closure.rst
+37   7f4a345  8      global route  -3.4      -7.1      2.1            0         -    -           signoff_closure.rst
+38   7f4a345  10     detail route  1.7       0.0       0.4            0         0    36,626      signoff_closure.rst
+39   7f4a345  8      route fix     7.2       0.0       -              -         0    -           signoff_closure.rst
+41   7f4a345  8      eco1 ECO      -238.7    -         -              -         -    -           eco1_timing.rst
+42   7f4a345  8      eco1 ECO      -232.4    -         -              -         -    -           eco1_timing.rst
+43   7f4a345  8      eco1 ECO      -274.5    -         -              -         -    -           eco1_timing.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -123,6 +129,25 @@ spacing on M2 and M3 beside the new wires, which were routed without the held ne
 patches in view). Run 35 routes the same changes again with the patches held. Run 36, the whole ``signoff``
 run on run 35's layout, was cut off with its machine before it ended; its build folder was
 lost, so it has no verdict and no row.
+
+Runs 37 to 40 build the base again from an empty build folder, because the folder of runs 31
+to 36 was lost with its machine. Synthesis (54,847 cells), placement (``worst slack max
+18.17``, ``Design area 35695 um^2``), the tree (setup -18.6 ps, hold +7.9 ps at FF) and the
+global route (run 37) repeated runs 27 to 29 to the last digit, and detailed routing (run
+38) repeated run 30's violation counts pass by pass (23,923 after the first) and ended with
+0 violations and 0 antenna faults. It took 1 h 23 min on 10 threads (the router's elapsed
+time), against 3 h 8 min for run 30, which had shared the machine with other runs; the
+other runs beside run 38 used 4 to 7 threads. Run 39 is the route ECO (the same 4 Vt
+swaps as run 31) and the route fix (the same 5 clock buffers and 60 hold buffers as run 33),
+routed again with the held nets' patches as in run 35 (two rounds, 0 violations); its layout
+picture is byte for byte that of run 35 (``final_run35.png``). Run 40, the whole
+``signoff`` run on run 39's layout, was cut off with its machine after its first four
+checks (lock, rebuilt, structure, design, all passed); the build folder was lost again, so it
+has no verdict and no row.
+
+Runs 41 to 43 place revision ``eco1``'s ECO on run 37's tree database, with the committed RTL
+(run 41) and with two changes of its RTL that were not committed (runs 42 and 43), with the
+ECO planner of commit 04d1d79; they are described in ``eco1_timing.rst``.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

@@ -1,0 +1,61 @@
+Revision eco1: timing of the ECO's new logic (runs 41 to 43)
+==============================================================
+
+The ECO stage of revision ``eco1`` (``make REV=eco1 eco-plan``, then the apply and the
+slow-corner repair of ``flow/eco.mk``) was run on the clock-tree database of run 37, which
+is identical to run 28's, in place of the routed base layout, so that the new logic could be
+judged before the base was routed again. Timing is at the slow corner on placement
+parasitics with the functional constraints, after the repair's sizing, in a scratch build
+folder (``FLOW_BUILD=build/exp/...``). The routed base differs from that database only by
+the route ECO's four Vt swaps and the route fix's buffers, none of them on these paths.
+Each run kept every cell of the start layout; the repair may size only new cells.
+
+===  =====================================================  =========  ===========  =========
+Run  RTL of the revision                                    New cells  Setup WNS    Endpoints
+                                                            (plan)     (ps, SS)     failing
+===  =====================================================  =========  ===========  =========
+41   as committed: write granted after the crossbar's       115        -238.7       942
+     age grant; overdue decoded from the 4-bit count
+42   as run 41, overdue kept as a flop of its own           119        -232.4       820
+43   write granted from a match of each walker's request    265        -274.5       989
+     register against the write's bank, ahead of the
+     age grant; overdue as in run 42
+===  =====================================================  =========  ===========  =========
+
+Run 41: the worst paths start at the core reset synchronizer and at the new wait count,
+run through the new hold into the crossbar's age grant (eight gates, 450 ps), come out as
+``bank_read``, and then go through the new grant to three kinds of endpoint: the update
+port's state registers (``write_pending``, ``held``, ``ready_register``; worst -238.7 ps), through the update port's next-state logic of the base (five gates, 310 ps); the
+node-bank SRAM address, enable and write pins (-210 ps); and the node banks' lookup
+registers (-76 ps). In the base, the grant was the registered write request, so none of
+these paths existed.
+
+Run 42 takes the overdue decode off the path (a flop set at the end of the 15th cycle of
+waiting): 6 ps better, because the reset and the hold's fan-out buffers, not the decode,
+start the path.
+
+Run 43 takes the grant off the crossbar's age grant: the write is granted when no walker's
+request register names its bank, which is the same function, since the oldest walker that
+asks for a bank is always granted. The update port's state path then starts at the
+``write_pending`` registers: their extra loads (the bank encoder and the grants) slow them
+to 260 ps of slew, since their drivers belong to the start layout and can't be sized, and
+the update port's next-state logic of the base still follows the grant. The plan needed 265
+new cells with the compare kept through synthesis (346 to 516 for the other ways of writing
+it that were planned), and the repair then adds 32 tree buffers and 74 inverters for far
+inputs, which puts the revision over the 300-cell limit as well.
+
+Changes to the planner (``scripts/eco_cells.py``) made for these runs and kept: a buffer of
+the patched netlist is not copied, a cell whose inputs all exist is copied rather than
+covered by a tree, and a start net stands for a patched net only if it is at most two gates
+deeper, which kept run 43's plan from reusing a late decode inside the response crossbar
+(-640.8 ps before that change).
+
+What limits the revision: the update yield puts the lookups' bank arbitration in front of
+the write's grant, and the grant feeds registers and SRAM pins that the base timed from
+registers alone. An ECO that keeps the base's cells can add gates only after the
+arbitration, and the paths are 230 to 280 ps too long at the slow corner. Closing them needs
+the update port to take the grant one cycle later (a registered grant, with the write
+request held off in the cycle after it), which changes the update port's behaviour and the
+revision's specification, or a resynthesis of the update port and the bank's grant logic,
+which the ECO's limits exclude. Revision ``eco1`` was therefore not routed or signed off;
+its RTL, specification and bench stay as committed, and its bench passes.
