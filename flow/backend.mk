@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 KLAYOUT ?= klayout
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: cts grt route eco final views clock-report scan-shift step-paths
+.PHONY: cts grt route eco final views clock-report scan-shift step-paths sram-window
 
 # clock tree
 cts: $(FLOW_BUILD)/cts/teulon_urpf.odb
@@ -83,16 +83,26 @@ $(VIEWS)/teulon_urpf_ss.lib: VIEW_LIBS = $(SLOW_LIBS)
 $(VIEWS)/teulon_urpf_tt.lib: VIEW_LIBS = $(TYPICAL_LIBS)
 $(VIEWS)/teulon_urpf_ff.lib: VIEW_LIBS = $(FAST_LIBS)
 
-$(VIEWS)/teulon_urpf_%.lib: $(FLOW_BUILD)/final/teulon_urpf.odb $(VIEWS)/teulon_urpf_model.sdc flow/scripts/views.tcl
+$(VIEWS)/teulon_urpf_ss.spef: $(FLOW_BUILD)/final/teulon_urpf.odb flow/scripts/views_spef.tcl
+	mkdir -p $(@D)
+	$(OPENROAD) -log $(@D)/views_spef.log flow/scripts/views_spef.tcl
+
+$(VIEWS)/teulon_urpf_%.lib: $(VIEWS)/teulon_urpf_ss.spef $(VIEWS)/teulon_urpf_model.sdc flow/scripts/views.tcl flow/scripts/final_netlist.tcl
 	VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS)" $(OPENROAD) -log $(@D)/views_$*.log flow/scripts/views.tcl
 
 # project checks on the built layout
-clock-report: $(FLOW_BUILD)/final/teulon_urpf.odb
-	CLOCK_REPORT_DB=$< $(OPENROAD) -log $(FLOW_BUILD)/final/clock_report.log scripts/clock_report.tcl
+clock-report: $(VIEWS)/teulon_urpf_ss.spef
+	$(OPENROAD) -log $(FLOW_BUILD)/final/clock_report.log scripts/clock_report.tcl
+
+# window of the SRAM clock offsets that the routed paths allow, SS and FF
+sram-window: $(VIEWS)/teulon_urpf_ss.spef
+	for corner in ss ff; do \
+	  SRAM_WINDOW_CORNER=$$corner $(OPENROAD) -log $(FLOW_BUILD)/final/sram_window_$$corner.log scripts/sram_window.tcl || exit 1; \
+	done
 
 scan-shift: $(FLOW_BUILD)/final/teulon_urpf.odb
 	scripts/scan_shift.sh $(FLOW_BUILD)/final/teulon_urpf.v $(FLOW_BUILD)/cts/scan_chains.txt $(FLOW_BUILD)/scan_shift
 
 # worst setup path of each trie-step cycle and port group, routed and extracted
-step-paths: $(FLOW_BUILD)/final/teulon_urpf.odb
+step-paths: $(VIEWS)/teulon_urpf_ss.spef
 	STAGE=final $(OPENROAD) -log $(FLOW_BUILD)/final/step_paths.log flow/scripts/step_paths.tcl

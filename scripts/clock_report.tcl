@@ -1,12 +1,14 @@
-# Clock tree check on a placed or routed database, one line an item.
-# Usage: CLOCK_REPORT_DB=build/base/final/teulon_urpf.odb openroad -exit scripts/clock_report.tcl
+# Clock tree check on the final layout, or on a placed database, one line an item.
+# Usage: FLOW_BUILD=build/base openroad -exit scripts/clock_report.tcl
+#        CLOCK_REPORT_DB=build/base/cts/teulon_urpf.odb openroad -exit scripts/clock_report.tcl
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform $flow_home/platforms/asap7
-set database [expr {[info exists ::env(CLOCK_REPORT_DB)] ? $::env(CLOCK_REPORT_DB) : "build/base/final/teulon_urpf.odb"}]
+set ::env(PLATFORM_DIR) $platform
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/base"}]
 source flow/scripts/clock_tree.tcl
+source flow/scripts/final_netlist.tcl
 
-read_db $database
 set corners {ss tt ff}
 define_corners {*}$corners
 foreach corner $corners {
@@ -19,24 +21,28 @@ foreach corner $corners {
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
 }
 
-set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
-
-# Routed databases are extracted, placed ones estimated.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-} else {
+# The final layout is timed from its netlist and the views' parasitics,
+# a placed database with estimated ones.
+if {[info exists ::env(CLOCK_REPORT_DB)]} {
+  read_db $::env(CLOCK_REPORT_DB)
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/func.sdc
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+} else {
+  read_final_netlist $build
+  set ::clock_tree_built 1
+  read_sdc flow/constraints/func.sdc
+  foreach corner $corners {
+    set spef $build/views/teulon_urpf_$corner.spef
+    if {![file exists $spef]} {
+      puts "CLOCK REPORT FAIL: no parasitics at $spef"
+      exit 1
+    }
+    read_spef -corner $corner $spef
+  }
+  report_parasitic_annotation
 }
 sta::worst_slack_cmd max
 
@@ -66,18 +72,26 @@ foreach clock {clk pclk} {
   }
 }
 
-# SRAM clock pins, 40 to 80 ps ahead of the flops' mean at SS and ahead of
-# it at TT and FF
+# SRAM clock pins, within the window of each group at SS and FF
+# The windows are those that the routed cycle A and B paths allow
+# (scripts/sram_window.tcl), rounded inward to whole ps. TT lies between
+# the two and is reported only.
+set sram_windows {
+  ss {node {-28 76} result {-81 226}}
+  ff {node {11 177} result {-24 247}}
+}
 set sram_pins {}
 foreach iterm [sram_clock_pins] {
-  lappend sram_pins [sta_pin $iterm]
+  set group [expr {[string match u_result_fetch* [[$iterm getInst] getName]] ? "result" : "node"}]
+  lappend sram_pins [list [sta_pin $iterm] $group]
 }
 foreach corner $corners {
   set mean [lindex [dict get $flop_summary clk $corner] 0]
-  lassign [expr {$corner eq "ss" ? {40 80} : {0 1e9}}] low high
+  set checked [dict exists $sram_windows $corner]
   set offsets {}
   set outside {}
-  foreach pin $sram_pins {
+  foreach entry $sram_pins {
+    lassign $entry pin group
     set arrivals [clock_arrivals $pin]
     if {![dict exists $arrivals $corner]} {
       lappend outside "[get_full_name $pin] unclocked"
@@ -85,22 +99,29 @@ foreach corner $corners {
     }
     set offset [expr {$mean - [dict get $arrivals $corner]}]
     lappend offsets $offset
+    if {!$checked} continue
+    lassign [dict get $sram_windows $corner $group] low high
     if {$offset < $low || $offset > $high} {
       lappend outside [format "%s %.1f" [get_full_name $pin] $offset]
     }
   }
+  if {$checked} {
+    set limits [format "node banks %s, result SRAMs %s" \
+      [join [dict get $sram_windows $corner node] " to "] [join [dict get $sram_windows $corner result] " to "]]
+  } else {
+    set limits "reported only"
+  }
   if {[llength $offsets]} {
     set text [format "clk %s SRAM offset: %d of %d pins, %.1f to %.1f ps before the mean (%s)" \
       $corner [llength $offsets] [llength $sram_pins] \
-      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
-      [expr {$corner eq "ss" ? "40 to 80" : "above 0"}]]
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $limits]
   } else {
     set text "clk $corner SRAM offset: no SRAM clock pin is clocked"
   }
   if {[llength $outside]} {
     append text ", outside: [join [lrange $outside 0 4] {; }]"
   }
-  item [expr {[llength $outside] == 0 && [llength $sram_pins] == 20}] $text
+  item [expr {[llength $outside] == 0 && [llength $offsets] == 20 && [llength $sram_pins] == 20}] $text
 }
 
 # port registers, within 30 ps of the mean

@@ -4,26 +4,23 @@ set build $::env(FLOW_BUILD)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set_thread_count $::env(NUM_CORES)
 
-read_db $build/$stage/teulon_urpf.odb
+source flow/scripts/final_netlist.tcl
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 # Before the tree: ideal clocks and placement parasitics. On the routed
-# database (STAGE=final): propagated clocks and parasitics extracted from the
-# final database here. The constraints are read after the parasitics, since
-# the port budgets count from the mean clock arrival that the SDC takes when
-# it is read. (A SPEF of an earlier stage misses the nets that later repairs
-# changed.)
+# layout (STAGE=final): the final netlist, propagated clocks and the views'
+# parasitics. The constraints are read after the parasitics, since the port
+# budgets count from the mean clock arrival that the SDC takes when it is
+# read.
 if {$stage eq "final"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  file mkdir $build/own
-  write_spef $build/own/step_paths.spef
-  read_spef $build/own/step_paths.spef
+  read_final_netlist $build
+  read_spef $build/views/teulon_urpf_ss.spef
   set ::clock_tree_built 1
   read_sdc flow/constraints/func.sdc
-  read_spef $build/own/step_paths.spef
+  read_spef $build/views/teulon_urpf_ss.spef
 } else {
+  read_db $build/$stage/teulon_urpf.odb
   read_sdc flow/constraints/func.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

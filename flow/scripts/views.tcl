@@ -4,10 +4,11 @@ set build $::env(FLOW_BUILD)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(NUM_CORES)
 
-read_db $build/final/teulon_urpf.odb
+source flow/scripts/final_netlist.tcl
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
+read_final_netlist $build
 
 # The model's constraints are the functional ones without set_driving_cell,
 # because write_timing_model would count the clock port's driver into every
@@ -21,13 +22,9 @@ foreach lib $::env(VIEW_LIBS) {
 set ::clock_tree_built 1
 read_sdc $build/views/teulon_urpf_model.sdc
 
-# parasitics
-# The kit has one set of extraction rules, so the corners differ only in
-# their cells.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/views/teulon_urpf_$corner.spef
+# parasitics of the final layout (views_spef.tcl)
 read_spef $build/views/teulon_urpf_$corner.spef
+report_parasitic_annotation
 
 # The top adds its own source latency, so the model carries none.
 set_clock_latency -source 0 [all_clocks]
