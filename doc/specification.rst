@@ -338,11 +338,34 @@ pclk      pclk       10 ns, async    10 ns           APB slave, its side of the 
 Clock trees
 ~~~~~~~~~~~
 
-The SRAM clock pins hang on an earlier branch of the ``clk`` tree, 40 to 80 ps ahead of the
-flip-flops' mean arrival at the slow corner. That gives the SRAM read cycle (B) the same time
-back, and the early edge covers most of the SRAM's input hold with few buffers. The offset
-shrinks with the insertion delay at the faster corners, where the pins must still be ahead of
-the mean, and hold is judged by timing at FF.
+The SRAM clock pins hang on an earlier branch of the ``clk`` tree, which the tree builder aims
+40 to 80 ps ahead of the flip-flops' mean arrival at the slow corner. That gives the SRAM read
+cycle (B) the same time back, and the early edge covers most of the SRAM's input hold with few
+buffers. The offset shrinks with the insertion delay at the faster corners.
+
+The window that an SRAM's clock may take is set by its own paths. Moving the clock of an
+SRAM earlier by d takes d from the setup slack of the paths into it (cycle A for a node bank)
+and from the hold slack of the paths out of it, and gives d to the other two checks. With
+offset o ahead of the mean and the routed layout's worst slacks at the SRAM's pins, the SRAM
+works for any offset from o - min(setup out, hold in) to o + min(setup in, hold out). Both
+ends are fixed by the data paths, since the slacks move with the clock. The window of a group
+is the overlap over its SRAMs, read at SS and at FF by ``make sram-window`` (with the 5%
+derates and the uncertainty of the functional constraints). On the layout of run 46 it is:
+
+=============  ==============  ==============  ============================================
+SRAMs          SS              FF              Set by
+=============  ==============  ==============  ============================================
+Node banks     -28 to 76 ps    11 to 177 ps    SS: input hold (bank 2), cycle A setup (bank
+                                               9); FF: input hold (bank 2), output hold
+                                               (bank 6)
+Result SRAMs   -81 to 226 ps   -24 to 247 ps   SS: input hold, input setup; FF: input hold,
+                                               output hold
+=============  ==============  ==============  ============================================
+
+These windows are rounded inward to whole picoseconds, and the clock report holds every SRAM
+clock pin to them. Cycle B is bound at neither end, since placement has shortened the read
+path, while cycle A leaves only 76 ps at SS, so a later tree should aim the node banks at 20
+to 60 ps at SS rather than 40 to 80. TT lies between the two corners and is reported only.
 
 Cycle A ends at the SRAM pins, so the early SRAM edge comes out of its time. Its launching
 registers are therefore clocked early as well: each walker's request gate hangs on a tap in
