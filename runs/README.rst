@@ -52,6 +52,10 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 41   7f4a345  8      eco1 ECO      -238.7    -         -              -         -    -           eco1_timing.rst
 42   7f4a345  8      eco1 ECO      -232.4    -         -              -         -    -           eco1_timing.rst
 43   7f4a345  8      eco1 ECO      -274.5    -         -              -         -    -           eco1_timing.rst
+44   9d9e1d0  8      global route  -3.4      -7.1      2.1            0         -    -           signoff_closure.rst
+45   9d9e1d0  10     detail route  1.7       0.0       -15.8          0         0    -           signoff_closure.rst
+46   9d9e1d0  8      route fix     7.2       0.0       -              -         0    -           signoff_closure.rst
+47   9d9e1d0  10     sign-off      2.0       -         1.7            -         5    -           signoff_closure.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -148,6 +152,12 @@ has no verdict and no row.
 Runs 41 to 43 place revision ``eco1``'s ECO on run 37's tree database, with the committed RTL
 (run 41) and with two changes of its RTL that were not committed (runs 42 and 43), with the
 ECO planner of commit 04d1d79; they are described in ``eco1_timing.rst``.
+
+Runs 44 to 47 build the base a third time from an empty build folder, since the folder of
+runs 37 to 40 was lost as well, and sign it off as a whole (``make signoff``). They repeat runs
+37 to 39 exactly. Run 45's hold figure is the route ECO's reading at FF before the route
+fix, which repairs it. Run 47's DRC count is that of ``drc``'s drawn windows; ``routing``
+found 18 corner-spacing faults over the whole layout.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

@@ -198,3 +198,60 @@ violations, 0 antenna faults, 117,417 patches in the final DEF.
 Run 36, the whole ``signoff`` run on run 35's layout, was started and then cut off with its
 machine before any check had ended. The build folder was lost with it, so run 35's layout
 was not judged, and the base is built again from the committed flow.
+
+Runs 44 to 47: the base built again and signed off as a whole
+-------------------------------------------------------------
+
+The build folder of runs 37 to 40 was lost with its machine, so the base was built once more
+from an empty build folder at commit 9d9e1d0, whose flow files are those of run 35. Global
+route (run 44) repeated runs 29 and 37 to the last digit::
+
+    global route second repair, slow corner: setup WNS -3.4 ps, TNS -7.1 ps, hold WNS 20.2 ps, TNS 0.0 ps
+    global route second repair, fast corner: setup WNS 104.5 ps, TNS 0.0 ps, hold WNS 2.1 ps, TNS 0.0 ps
+
+Detailed routing (run 45, 10 threads) went through 23,923, 4,794, 3,717 and 118 violations to
+0, in 1 h 28 min of the router's elapsed time (run 38: 1 h 23 min). Run 46 is the route ECO
+(the same 4 Vt swaps, setup 1.7 to 7.2 ps at SS), the route fix (the same 5 clock buffers and
+60 hold buffers), the ECO route of the changed nets (6 violations after the first round, 0
+after the second), the final files and the views. Its layout picture is byte for byte that of
+run 35 (``final_run35.png``).
+
+Run 47 is ``make signoff`` on run 46's layout::
+
+    PASS  equiv        6 of 6 items passed, 118 s
+    OPEN  bench        15 of 16 items passed, 158 s
+    OPEN  coverage     1 of 2 items passed, 159 s
+    OPEN  mutants      0 of 1 items passed, 182 s
+    PASS  crossings    5 of 5 items passed, 197 s
+    OPEN  gatesim      22 of 24 items passed, 439 s
+    PASS  lvs          7 of 7 items passed, 632 s
+    OPEN  rtl          5 of 6 items passed, 658 s
+    PASS  placement    4 of 4 items passed, 708 s
+    PASS  grid         7 of 7 items passed, 751 s
+    PASS  macros       7 of 7 items passed, 905 s
+    PASS  electrical   13 of 13 items passed, 1033 s
+    PASS  parasitics   3 of 3 items passed, 1036 s
+    PASS  slack        36 of 36 items passed, 1037 s
+    PASS  power        4 of 4 items passed, 1042 s
+    FAIL  drc          3 of 5 items passed, 1237 s
+            fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (101.58, 229.56) ...
+            fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (90.60, 129.39) ...
+    PASS  clocks       16 of 16 items passed, 1823 s
+    PASS  ir           2 of 2 items passed, 1835 s
+    FAIL  routing      5 of 7 items passed, 2803 s
+            fail rules/Corner_Spacing/M2: 5 in .../routing/violations.txt: clknet_1_1__leaf_u_core_regs/answer_clk and hold_fix_net_43 ...
+            fail rules/Corner_Spacing/M3: 13 in .../routing/violations.txt: clknet_4_11_0_clk_regs and net2144 ...
+    SIGNOFF FAIL teulon_urpf-base (not signed off): 22 passed; failed: routing, drc; open: bench, coverage, mutants, gatesim, rtl
+
+* ``slack`` passes 36 of 36, setup +2.0 ps at SS and hold +1.7 ps at FF (``runs/signoff.csv``),
+  and ``clocks``, ``electrical``, ``lvs``, ``grid``, ``ir`` and ``power`` pass.
+* ``drc`` and ``routing`` fail on corner-to-corner spacing only: 18 faults in ``routing``
+  (5 on M2, 13 on M3) and 5 of them in the windows that ``drc`` drew. Every fault lies between
+  a net that the ECO route routed again (a hold buffer's net, a level-4 clock net that lost a
+  register to the route fix, or a new clock buffer's net) and a held neighbour. Run 34 had 18
+  as well (4 and 14), so taking the held nets' patches from the start layout (run 35) did not
+  remove them. In the scratch copy the neighbours are special nets with fixed wires, and the
+  router reported 0 violations there, so it does not hold a new wire's corners to a special
+  wire's.
+* The opens are the listed pending items: the ``res_valid`` erratum (bench, coverage,
+  mutants, gatesim) and the ``rtl`` ``tool:`` row, with the same 16 of 5,680 registers.

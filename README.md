@@ -7,118 +7,90 @@ adjacencies from 4 result SRAMs, applies the loose reverse-path rules to the sou
 discard rule to the destination, and returns a 32-bit verdict. It is built flat in ASAP7 at
 1.0 GHz with about 50,000 standard cells and 20 `fakeram_256x128` macros.
 
-![Final layout of run 31 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) at the west edge](runs/final_run31.png)
+![Final layout of run 46 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) at the west edge](runs/final_run35.png)
 
-Final layout of run 31 (the closure rebuild), cells coloured by unit (made by `scripts/layout_picture.py` from the
-final DEF).
+Final layout of run 46, cells coloured by unit (made by `scripts/layout_picture.py` from the
+final DEF; the picture is byte for byte that of run 35, whose name it keeps).
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst`. The layout figures are from the frozen RTL
-(commit 815d647) routed in runs 22 to 24 and judged by the first whole `signoff` run (run 25,
-`runs/signoff_frozen.rst`) at commit 0990a92. Earlier figures name their run. Timing is at
-the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup
-uncertainty, and hold at FF. The SRAM views are typical only, so paths through the SRAMs and
-the SRAMs' power are estimates.
+Figures come from the runs in `runs/README.rst`. The layout figures are from runs 44 to 47 at
+commit 9d9e1d0 (the flow of commit be7aa57, built again from an empty build folder), with the
+own checks' timing on the final netlist as of commit 886dfec; earlier figures name their run.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps
+of setup uncertainty, and hold at FF. The SRAM views are typical only, so paths through the
+SRAMs and the SRAMs' power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36 on run 33's layout: setup +2.0 ps at SS, hold +2.0 ps at FF (func and shift); run 31's layout had missed hold by 12.9 ps at the `upd_data` ports (run 32) | run 34 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 20.0 ps at SS, 15.8 at TT, 13.4 at FF (`u_upd_port/write_data[82]`, early); sign-off's port skew passes | run 33, `scripts/clock_report.tcl`; run 34 |
-| SRAM clock pins ahead of the flops' mean | 40 to 80 ps at SS, ahead at TT and FF | 33.7 to 91.2 ps at SS (5 of 20 outside: banks 0, 3 and 10 below, 14 and 15 above), 25.5 to 70.2 at TT, 20.8 to 58.5 at FF; sign-off `slack` passes at every corner | run 33, `scripts/clock_report.tcl`; run 34 |
-| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.20% VDD, 1.09% VSS; worst point 1.20% and 1.91% (vectorless estimate) | run 33, `scripts/ir_tile.tcl` |
-| Vt mix | SLVT <= 35% of cells | 19.4% of 62,492 cells in the final netlist | run 33, `scripts/vt_mix.py` |
-| Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros); 49% after routing and repair (36,626 um2) | runs 27 and 30 |
-| Outline | 1.4:1, long side west | core 231.768 x 324.54 um (1.400:1), die 236.088 x 328.86 um | run 11 |
-| Macro channels | >= 12 um | 12.92 um | run 11 |
-| Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 20 |
-| DRC and LVS | no class of error beyond a stock block's | run 25 fails seven DRC rules and LVS (64 open nets); with the fixed ECO (run 26, in part) LVS passes and DRC fails only M6.W.2, from the grid, which run 27's grid removes (0 of 6,144 M6 pads over 0.64 um; not yet judged by `drc`) | runs 25 to 27 |
-| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | bench `+test=workload` |
-| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | bench `+test=workload` |
-| IPv4 pair latency | <= 32 cycles | 30 | bench `+test=latency` |
-| IPv6 pair latency | <= 66 cycles | 58 | bench `+test=latency` |
-| Trie step | <= 5 cycles | 4 | bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 33, `scripts/scan_shift.sh` |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +2.0 ps at SS, hold +1.7 ps at FF, func and shift | run 47 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 22.2 ps at SS, 20.8 at TT, 20.5 at FF; sign-off `clocks` (port skew, clock slew) passes 16 of 16 | run 46, `scripts/clock_report.tcl`; run 47 |
+| SRAM clock pins within the window their paths allow | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | 3 of 20 outside: bank 15 at 76.8 ps at SS, banks 4 and 14 at 4.9 and 7.1 ps at FF; sign-off `slack` passes with them | run 46, `scripts/clock_report.tcl`, `scripts/sram_window.tcl` |
+| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.10% VDD, 1.09% VSS; worst point 1.20% and 1.91% (vectorless, 118.6 mW) | run 46, `scripts/ir_tile.tcl` |
+| Vt mix | SLVT <= 35% of cells | 19.4% of 62,492 cells in the final netlist | run 46, `scripts/vt_mix.py` |
+| Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 46, `scripts/check_floorplan.py` |
+| Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.14 x 329.13 um (77,639.9 um2) | run 47 |
+| Macro channels | >= 12 um | 12.91 um | run 46, `scripts/check_floorplan.py` |
+| Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 47 |
+| DRC and LVS | no class of error beyond a stock block's | `lvs` passes; `drc` fails on 2 M2.S.6 and 3 M3.S.6 corner-spacing markers and `routing` on 18 corner-spacing faults, all next to nets that the ECO route rerouted | run 47 |
+| Detailed routing time | under two hours (closure aim) | 1 h 28 min on 10 threads | run 45 |
+| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 47, bench `+test=workload` |
+| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 47, bench `+test=workload` |
+| IPv4 pair latency | <= 32 cycles | 30 | run 47, bench `+test=latency` |
+| IPv6 pair latency | <= 66 cycles | 58 | run 47, bench `+test=latency` |
+| Trie step | <= 5 cycles | 4 | run 47, bench `+test=latency` |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 46, `scripts/scan_shift.sh` |
+| Reset | no control output unknown after reset | passes, 200 cycles | run 46, `scripts/reset_xcheck.sh` |
 
 ## Status
 
-The design is **not signed off**. Figures in this README come from the runs of commit
-be7aa57 (runs 33 to 35) unless a row names another run. The last whole `signoff` run (run 34, on run
-33's layout) failed only `drc`, on five corner-spacing markers next to wires that the route
-fix had added, and its listed open items (`signoff/pending`). Run 35 routes the route fix's
-nets again with the layout's patches in view; the whole `signoff` run on
-run 35's layout (run 36) was cut off with its machine before it ended, and the build folder
-was lost with it, so run 35's layout has no sign-off verdict. The base is rebuilt from
-the committed flow (run 37 onward).
+The design is **not signed off**. The whole `make signoff` run on the rebuilt base (run 47)
+ended SIGNOFF FAIL on `drc` and `routing` (corner-to-corner spacing next to the ECO route's
+nets), with its listed open items (`signoff/pending`). Figures in this README come from
+runs 44 to 47 unless a row names another run; the documents were brought up to date at the
+commit that records run 47.
 
-Closure of the base (`runs/signoff_closure.rst`, `runs/closure_rebuild.rst`):
-- The whole `signoff` run on run 31's layout (run 32) passed routing, drc, lvs, parasitics
-  and electrical, which run 25 had failed, and the grid's M6.W.2 markers are gone. It failed
-  hold at the `upd_data` ports (-12.9 ps at FF) and clock-pin slew on 3 pins (109.6 ps at
-  TT). The route ECO had read +0.4 ps of hold there because it read the constraints before
-  the parasitics; `route_fix.tcl` reads them after, and then sees the same miss.
-- Run 33 adds a route fix to the base's route ECO: a buffer of its own for each of the five
-  registers that the tree had hung on level-4 nets, and 60 hold buffers on 23 `write_data`
-  inputs. Only the changed nets are routed again (`flow/scripts/eco_route.sh`), in a scratch
-  copy where every other routed net is a special net; on this block the router otherwise
-  reroutes the whole layout. On run 33's layout (run 34), `slack` passes 36 of 36 (setup
-  +2.0 ps at SS, hold +2.0 ps at FF), and `clocks`, `electrical`, `parasitics`, `lvs`,
-  `grid`, `ir` and `power` pass.
-- The own checks on run 33's final database pass, except the SRAM clock window of the
-  clock report (5 of 20 SRAMs outside 40 to 80 ps at SS; sign-off slack passes with them).
-
-Closed, from earlier runs:
+Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
-  self-checking testbench with twelve runs, with the figures above. Findings S1 to S3 of the
-  second reading of the plan (`doc/design_review.rst`), each with its bench check.
+  self-checking testbench; review findings with their bench checks (`doc/design_review.rst`).
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
-  clock trees, global and detailed routing, fill, GDS and hand-off views, all from `make`.
-- The outline is fixed in the floorplan as numbers (die 236.088 x 328.86 um), so a change of
-  synthesis settings can't move it; the floorplan database is identical to the derived one.
-- Grid: the M5 to M8 stacks keep their M6 pads at 0.59 um (M6.W.2 allows 0.64); 0 of 6,144
-  pads over, against all of them in run 25. The densest tile's drop on the new grid is 1.27%
-  VDD and 1.22% VSS (run 27, measured on run 24's routing).
-- Tree fixes (run 28): no early-clocked flop ends a scan chain (the cause of run 25's 66.1
-  ps port skew), gated-tree buffers sit beside their flops (the cause of run 25's 135.8 ps
-  clock slew), and leaf scan order with 5 um hops cut the tree's hold cells from 4,645 to
-  3,508.
-- Slew: repair margins at global route (35% slew, 25% load, twice) from the measured ratio of
-  extracted to estimated slew, and a Vt swap of every slew driver in the route ECO.
-- Hand-off views: the input check arcs now carry the block's 5% OCV; the -15.9 ps hold at FF
-  came from the views session's own report, and with the BUFx4 driver the block's budgets
-  assume, the view meets hold (`doc/integration.rst`).
-- Revisions `eco1` and `eco2`: specification, model, RTL and bench patches; both benches pass
-  (12 of 12 runs), with the directed tests the revisions ask for and the throughput with
-  table writes interleaved (IPv4 2.69, IPv6 5.38 cycles per pair; longest write wait 10
-  cycles in `eco1`).
-- Review findings B1 to B4 have their runs (`doc/design_review.rst`).
-- CI (`make ci`) passed in a fresh clone at commit 0a4b10c with an empty HOME, 14 of 14
-  steps, in 32 minutes on 3 threads for the bench and 3 for the flow.
+  clock trees, global and detailed routing, fill, the route ECO and route fix, GDS and
+  hand-off views, all from `make`; the base built from an empty folder repeats its earlier
+  runs exactly (runs 37 to 39 and 44 to 46 against runs 27 to 35).
+- In run 47, `slack` (36 of 36), `clocks` (port skew and clock-pin slew, 16 of 16),
+  `electrical`, `parasitics`, `lvs`, `grid`, `ir`, `power`, `placement`, `equiv`,
+  `crossings` and `constrained` pass. Run 25's grid, slew, port-skew and clock-slew faults
+  are gone (`runs/signoff_closure.rst`).
+- Detailed routing takes 1 h 28 min on 10 threads (run 45), inside the two-hour aim.
+- Own checks on run 46's layout: floorplan, Vt mix, four-state reset, scan shift through all
+  16 chains, port registers within 30 ps at every corner, and the densest tile's static drop
+  (1.10% VDD, 1.09% VSS against 3%).
+- Timing sessions on the final layout (views, clock report, step paths) link the final
+  netlist. On the flat final database `read_spef` annotated only 11,500 of 65,400 drivers, so
+  the hand-off views and clock reports of runs 33 to 39 were made with most nets unloaded.
+- The SRAM clock window is derived in the specification from the routed paths at SS and FF
+  (`make sram-window`), and the clock report holds the pins to it.
+- CI (`make ci`) passed in a fresh clone at commit 9d9e1d0 with an empty HOME, 14 of 14
+  steps, in 21 minutes on 3 threads for the bench and 3 for the flow.
 
 Open:
+- `drc` and `routing`: 18 corner-to-corner faults (5 on M2, 13 on M3) between nets that the
+  ECO route rerouted and held neighbours. In the scratch copy the neighbours are special nets,
+  and the router does not keep a new wire's corners away from them. Three attempts have been
+  made (runs 33, 35 and 48, `runs/signoff_closure.rst`).
 - `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
-  `res_valid` erratum, which the new run `scan_reset` finds and revision `eco1` fixes. The
-  base can't be signed off with it; its rows name each item.
-- `rtl` (`signoff/pending`, a `tool:` row, tried again on runs 32 and 34): 16 of 5,680
-  registers (`lookup_ctx` of each node bank) differ on the final netlist, which `equiv`
-  proves equal to the synthesized netlist, and `make rtl-synth` passes `rtl` on that netlist.
-- Clock report: the SRAM clock window (above); the window was not derived again from the
-  routed cycle A and B paths.
-- The final database that `eco_route.sh` reads back from DEF is flat (the synthesized
-  module hierarchy is gone). Sign-off's own timing on it passes, but a timing session that
-  writes its own SPEF and reads it back misses 1,001 names, so the flow's own timing figures
-  on it are not used.
-- Detailed routing took 3 h 8 min (run 30) against the two-hour aim.
-- Revision `eco1`: its RTL now grants a write from the crossbar's own bank read and holds
-  lookups with a register-only term, which the bench passes with the same figures, and the
-  ECO plan needs 115 new cells (4 registers). The ECO stage placed it on run 33's layout, and
-  the timing repair of the new logic read -270 ps at SS on placement parasitics after sizing
-  (from the core reset through the new write hold into result fetch's clock-gate enable, and
-  through the new grants into the SRAM selects), so
-  the revision was not routed or signed off. `eco2` was not started. No hand-off views of
-  run 33 were written, and v1.0 is not tagged.
-- CI was last run at commit 0a4b10c (14 of 14 steps, 32 minutes); it was not run on the
-  commits of this status.
+  `res_valid` erratum, which the run `scan_reset` finds and revision `eco1` fixes.
+- `rtl` (`signoff/pending`, a `tool:` row, tried again in run 47): 16 of 5,680 registers
+  (`lookup_ctx` of each node bank) differ on the final netlist, which `equiv` proves equal to
+  the synthesized netlist, and `make rtl-synth` passes `rtl` on that netlist.
+- Clock report: 3 of 20 SRAM clock pins lie outside the derived window by 0.8 to 6.1 ps; the
+  tree was not built again to the narrower aim.
+- Revision `eco1` is a listed miss: its ECO misses setup by 232 to 275 ps at SS in three
+  formulations (runs 41 to 43, `runs/eco1_timing.rst`), because the update yield puts the
+  lookups' bank arbitration in front of the write's grant. It was not routed or signed off.
+  Its RTL, specification and bench patch stand, and its bench passes. Revision `eco2`, which
+  starts from the routed `eco1` database, was not started on the layout; its patches and bench
+  pass. No release is tagged.
 
 ## Layout of the repository
 
@@ -157,7 +129,8 @@ off.
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
 | `make signoff` | the whole flow to GDS, `signoff run --record` and the project's own checks on the final layout (hours) |
 | `make REV=eco1 eco-plan eco-final` | the functional ECO of a revision on the routed database before it: plan, edits and placement, repair of the new logic, routing of the changed nets, final files and the cell count (not yet run to the end, see Status) |
-| `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final database |
+| `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final layout |
+| `make sram-window` | the window of SRAM clock offsets that the routed paths allow, at SS and FF |
 | `make step-paths` | worst setup path of each trie-step cycle and port group on the final database |
 | `make rtl-synth` | the `rtl` check on the synthesized netlist, which stands in for the `rtl` check of the final netlist |
 | `make cases` | regenerates `tests/cases/` from the model |
