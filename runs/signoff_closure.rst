@@ -255,3 +255,59 @@ Run 47 is ``make signoff`` on run 46's layout::
   wire's.
 * The opens are the listed pending items: the ``res_valid`` erratum (bench, coverage,
   mutants, gatesim) and the ``rtl`` ``tool:`` row, with the same 16 of 5,680 registers.
+
+The project's own checks on run 46's layout: floorplan, Vt mix (19.4% SLVT), four-state reset
+(``XCHECK PASS``), scan shift (``SCAN PASS: 16 chains shifted 834 cycles``), densest-tile drop
+(1.10% VDD, 1.09% VSS) and ``make rtl-synth`` pass. The clock report passes the port
+registers (22.2 ps at SS, 20.8 at TT, 20.5 at FF, against 30) and fails 3 of 20 SRAM clock
+pins against the window that the specification now derives from the routed paths::
+
+    FAIL clk ss SRAM offset: 20 of 20 pins, 16.4 to 76.8 ps before the mean (node banks -28 to 76, result SRAMs -81 to 226), outside: g_bank[15].u_node_bank/u_sram/u_ram/clk 76.8
+    FAIL clk ff SRAM offset: 20 of 20 pins, 4.9 to 41.9 ps before the mean (node banks 11 to 177, result SRAMs -24 to 247), outside: g_bank[14].u_node_bank/u_sram/u_ram/clk 7.1; g_bank[4].u_node_bank/u_sram/u_ram/clk 4.9
+
+These own timing sessions now read the final netlist and the views' SPEF. On the flat final
+database that the ECO route reads back from DEF, ``read_spef`` left 53,928 of 65,424 drivers
+unannotated (and ``extract_parasitics`` alone annotates none), so the clock reports, step
+paths and hand-off views of runs 33 to 39 timed mostly unloaded nets. On the netlist 214
+drivers stay unannotated (ports, and outputs without a wire).
+
+Trie-step and port timing of run 46's layout (``make step-paths``, SS)::
+
+    A: request to SRAM           slack    29.2 ps  g_slot[2].u_walk_slot/u_destination_walker/req_valid$_SDFFE_PP0P_/QN -> g_bank[12].u_node_bank/u_sram/u_ram/addr_in[4]
+    A: request to bank register  slack    26.9 ps  g_slot[6].u_walk_slot/u_destination_walker/req_valid$_SDFFE_PP0P_/QN -> g_bank[11].u_node_bank/lookup_external_below[2]$_DFF_P_/D
+    B: SRAM to decode register   slack    67.8 ps  g_bank[11].u_node_bank/u_sram/u_ram/rd_out[37] -> g_bank[11].u_node_bank/rsp[10]$_DFF_P_/D
+    C: decode to walker          slack   219.2 ps  g_bank[1].u_node_bank/decode_child_base[2]$_DFF_P_/QN -> g_slot[5].u_walk_slot/u_source_walker/answer_child[10]$_DFF_P_/D
+    D: walker answer to request  slack   523.4 ps  g_slot[1].u_walk_slot/u_destination_walker/answer_has_child$_DFF_P_/QN -> g_slot[1].u_walk_slot/u_destination_walker/req_valid$_SDFFE_PP0P_/D
+    west inputs                  slack    23.5 ps  req_valid -> u_req_intake/input_valid$_SDFF_PP0_/D
+    west outputs                 slack    18.6 ps  u_core_reset/u_sync/q$_SDFF_PP0_/QN -> req_ready
+    north update inputs          slack   110.4 ps  upd_valid -> u_upd_port/write_pending[9]$_SDFFE_PP0P_/D
+    north update output          slack   117.1 ps  u_core_reset/u_sync/q$_SDFF_PP0_/QN -> upd_ready
+    north APB inputs             slack  5753.7 ps  apb_psel -> u_apb_regs/cross_request$_SDFF_PP0_/D
+    north APB outputs            slack  5682.7 ps  u_apb_regs/answer_id$_SDFF_PP0_/QN -> apb_prdata[18]
+
+Before and after, by class, against run 25 (run 24's layout):
+
+=============  =====================================  ====================================
+Check          Run 25                                 Run 47
+=============  =====================================  ====================================
+routing        FAIL, 4 of 23 (64 opens, 28,722 M2     FAIL, 5 of 7 (5 M2 and 13 M3
+               minimum-area, 5,528 M3 corner-spacing) corner-spacing faults)
+drc            FAIL, 2 of 10 (M6.W.2 491 markers and  FAIL, 3 of 5 (2 M2.S.6 and 3 M3.S.6
+               six rules from the lost ECO patches)   markers)
+lvs            FAIL, 5 of 7                           PASS, 7 of 7
+parasitics     FAIL, 0 of 3                           PASS, 3 of 3
+electrical     FAIL, 7 of 13 (slew on 40 pins at SS)  PASS, 13 of 13
+clocks         FAIL, 13 of 16 (port skew 66.1 ps,     PASS, 16 of 16
+               clock slew 135.8 ps on 48 pins)
+slack          PASS, 36 of 36 (setup +8.2, hold +2.2) PASS, 36 of 36 (setup +2.0, hold +1.7)
+ir             PASS                                   PASS
+gatesim        PASS, 22 of 22                         OPEN, 22 of 24 (scan_reset, the base
+                                                      erratum)
+rtl            OPEN, 16 registers (tool)              OPEN, the same 16 registers (tool)
+=============  =====================================  ====================================
+
+Not run in run 47: the own checks that ``make signoff`` starts after the sign-off command were
+stopped after the first three (floorplan, Vt mix, reset), because an uncommitted change to
+the ECO route's scripts in the same checkout made their make targets start the ECO route
+again; they were run by hand afterwards on the same layout with those scripts restored, with
+the results above.
