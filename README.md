@@ -70,14 +70,15 @@ Closed:
   the hand-off views and clock reports of runs 33 to 39 were made with most nets unloaded.
 - The SRAM clock window is derived in the specification from the routed paths at SS and FF
   (`make sram-window`), and the clock report holds the pins to it.
-- CI (`make ci`) passed in a fresh clone at commit 9d9e1d0 with an empty HOME, 14 of 14
-  steps, in 21 minutes on 3 threads for the bench and 3 for the flow.
+- CI (`make ci`) passed in a fresh clone at commit 66b826d with an empty HOME, 14 of 14
+  steps, in 14 minutes on 3 threads for the bench and 3 for the flow (and at 9d9e1d0 in 21
+  minutes, beside the rebuild).
 
 Open:
 - `drc` and `routing`: 18 corner-to-corner faults (5 on M2, 13 on M3) between nets that the
   ECO route rerouted and held neighbours. In the scratch copy the neighbours are special nets,
-  and the router does not keep a new wire's corners away from them. Three attempts have been
-  made (runs 33, 35 and 48, `runs/signoff_closure.rst`).
+  and the router does not keep a new wire's corners away from them. Run 35 gave the held nets
+  their patches, and run 48 routed their nearest neighbours with them (`runs/signoff_closure.rst`).
 - `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
   `res_valid` erratum, which the run `scan_reset` finds and revision `eco1` fixes.
 - `rtl` (`signoff/pending`, a `tool:` row, tried again in run 47): 16 of 5,680 registers
