@@ -56,6 +56,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 45   9d9e1d0  10     detail route  1.7       0.0       -15.8          0         0    -           signoff_closure.rst
 46   9d9e1d0  8      route fix     7.2       0.0       -              -         0    -           signoff_closure.rst
 47   9d9e1d0  10     sign-off      2.0       -         1.7            -         5    -           signoff_closure.rst
+48   afeb68b  8      ECO route     -         -         -              -         262  -           signoff_closure.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -157,7 +158,8 @@ Runs 44 to 47 build the base a third time from an empty build folder, since the 
 runs 37 to 40 was lost as well, and sign it off as a whole (``make signoff``). They repeat runs
 37 to 39 exactly. Run 45's hold figure is the route ECO's reading at FF before the route
 fix, which repairs it. Run 47's DRC count is that of ``drc``'s drawn windows; ``routing``
-found 18 corner-spacing faults over the whole layout.
+found 18 corner-spacing faults over the whole layout. Run 48 is an ECO route with an
+uncommitted change, judged by sign-off's ``drc`` (262 markers in its windows) and ``routing`` (444 faults) alone.
 
 Run 11 was repeated by CI in a fresh clone at commit 819f49c with the same thread count, and
 gave the same figures (``worst slack max 20.68``, ``Design area 35667 um^2``).

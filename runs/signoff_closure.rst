@@ -311,3 +311,29 @@ stopped after the first three (floorplan, Vt mix, reset), because an uncommitted
 the ECO route's scripts in the same checkout made their make targets start the ECO route
 again; they were run by hand afterwards on the same layout with those scripts restored, with
 the results above.
+
+Run 48: held neighbours routed with the changed nets
+----------------------------------------------------
+
+Run 48 tried to remove run 47's corner-spacing faults at their cause, in a scratch build
+folder and with a change to the ECO route that was not committed: after the rounds that
+route the changed nets cleanly, every held net with a wire within 40 nm of a new route on the
+same layer (1,335 nets) joined the changed set and was routed again in the scratch copy, so
+that the router would see both sides of each corner. The ECO route took five rounds (12, 3
+and 0 violations in the last three, 1,441 nets routed in all). Sign-off's ``routing`` and ``drc`` checks
+on its final database (``--only routing,drc``, with the database under the name of revision
+``floorplan``) then found far more faults than run 47::
+
+    FAIL  routing      5 of 8 items passed, 934 s
+            fail rules/Corner_Spacing/M2: 163 in .../routing/violations.txt: bank_walker[45] and u_req_xbar/net8588 ...
+            fail rules/Corner_Spacing/M3: 276 in .../routing/violations.txt: bank_ctx[0] and u_req_xbar/_01029_ ...
+            fail rules/Corner_Spacing/M4: 5 in .../routing/violations.txt: g_slot[5].u_walk_slot/walker_done[1] and write_data[104] ...
+    FAIL  drc          3 of 5 items passed, 1034 s
+            fail rule/M2.S.6: 96 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 166 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+Many of the new faults lie between two nets that were both routed in the scratch copy, so the
+router there does not hold corner-to-corner spacing even between the nets it routes, while
+the full detailed route (run 45) left none. The difference lies in the scratch copy itself
+(a database read from LEF and DEF, the held nets as special wires, 20 iterations), and was not
+found in this session. The change was not kept; the committed ECO route is that of run 46.
