@@ -56,7 +56,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 45   9d9e1d0  10     detail route  1.7       0.0       -15.8          0         0    -           signoff_closure.rst
 46   9d9e1d0  8      route fix     7.2       0.0       -              -         0    -           signoff_closure.rst
 47   9d9e1d0  10     sign-off      2.0       -         1.7            -         5    -           signoff_closure.rst
-48   afeb68b  8      ECO route     -         -         -              -         262  -           signoff_closure.rst
+48   9d9e1d0  8      ECO route     -         -         -              -         262  -           signoff_closure.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,

@@ -78,7 +78,8 @@ Open:
 - `drc` and `routing`: 18 corner-to-corner faults (5 on M2, 13 on M3) between nets that the
   ECO route rerouted and held neighbours. In the scratch copy the neighbours are special nets,
   and the router does not keep a new wire's corners away from them. Run 35 gave the held nets
-  their patches, and run 48 routed their nearest neighbours with them (`runs/signoff_closure.rst`).
+  their patches, and run 48 routed their nearest neighbours with them, which raised the faults
+  to 444 (`runs/signoff_closure.rst`). The cause inside the scratch copy is not yet found.
 - `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
   `res_valid` erratum, which the run `scan_reset` finds and revision `eco1` fixes.
 - `rtl` (`signoff/pending`, a `tool:` row, tried again in run 47): 16 of 5,680 registers
