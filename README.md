@@ -29,7 +29,7 @@ SRAMs and the SRAMs' power are estimates.
 | Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.10% VDD, 1.09% VSS; worst point 1.20% and 1.91% (vectorless, 118.6 mW) | run 46, `scripts/ir_tile.tcl` |
 | Vt mix | SLVT <= 35% of cells | 19.4% of 62,492 cells in the final netlist | run 46, `scripts/vt_mix.py` |
 | Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 46, `scripts/check_floorplan.py` |
-| Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.14 x 329.13 um (77,639.9 um2) | run 47 |
+| Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.09 x 328.86 um (77,639.9 um2) | run 47 |
 | Macro channels | >= 12 um | 12.91 um | run 46, `scripts/check_floorplan.py` |
 | Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 47 |
 | DRC and LVS | no class of error beyond a stock block's | `lvs` passes; `drc` fails on 2 M2.S.6 and 3 M3.S.6 corner-spacing markers and `routing` on 18 corner-spacing faults, all next to nets that the ECO route rerouted | run 47 |
