@@ -90,7 +90,7 @@
        // every update is held for at least the cycle after its transfer
        if (update_previous && upd_ready === 1'b1)
          fail($sformatf("upd_ready high in the cycle after a transfer of op %0d", update_previous_op));
-@@ -2337,6 +2389,228 @@
+@@ -2337,6 +2389,229 @@
      drain(2000);
    endtask
  
@@ -237,8 +237,9 @@
 +  endtask
 +
 +  // The workload's lookups with table writes back to back, each rewriting a word in
-+  // use with its own data, so the results stay those of the records. Only the words
-+  // in use are loaded, to keep the run short.
++  // use with its own data, so the results stay those of the records. Every word is
++  // loaded, the unused ones with zeros: the memories' contents at power-up are
++  // undefined, and the words left by the earlier tests are not the workload's.
 +  task automatic writes_under_workload();
 +    int  used [$];
 +    bit  streaming;
@@ -250,16 +251,16 @@
 +    read_set("workload");
 +    fork
 +      begin
-+        for (int pointer = 0; pointer < 4096; pointer++)
-+          if (node_file[pointer] != 128'd0) begin
-+            write_node(pointer, node_file[pointer]);
++        for (int pointer = 0; pointer < 4096; pointer++) begin
++          write_node(pointer, node_file[pointer]);
++          if (node_file[pointer] != 128'd0)
 +            used.push_back(pointer);
-+          end
-+        for (int word = 0; word < 1024; word++)
-+          if (result_file[word] != 128'd0) begin
-+            write_result(word, result_file[word]);
++        end
++        for (int word = 0; word < 1024; word++) begin
++          write_result(word, result_file[word]);
++          if (result_file[word] != 128'd0)
 +            used.push_back(4096 + word);
-+          end
++        end
 +      end
 +      restore_modes();
 +    join
@@ -319,7 +320,7 @@
    // top sequence
  
    initial begin
-@@ -2379,6 +2653,15 @@
+@@ -2379,6 +2654,15 @@
      credit_owed = 0;
      credit_release = -1;
      credit_in_reset = 1'b0;
@@ -335,7 +336,7 @@
      update_previous = 1'b0;
      update_previous_op = 0;
      update_count = 0;
-@@ -2467,19 +2750,18 @@
+@@ -2467,19 +2751,18 @@
          fail($sformatf("CONFIG reads %h", config_value));
      end
  

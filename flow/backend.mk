@@ -35,12 +35,15 @@ $(FLOW_BUILD)/route/teulon_urpf.odb: $(FLOW_BUILD)/route/teulon_urpf_routed.odb 
 # A functional revision makes this database by its own ECO (flow/eco.mk).
 eco: $(FLOW_BUILD)/eco/teulon_urpf.odb
 
-ECO_ROUTE_FILES := flow/scripts/eco_route.sh flow/scripts/eco_route_write.tcl flow/scripts/eco_route_scratch.tcl \
-  flow/scripts/eco_route_read.tcl scripts/eco_route_def.py
+# The ECO route of the base and of the revisions: an incremental detailed
+# route of the whole database, which needs about 33 GB at 8 threads.
+ECO_ROUTE_FILES := flow/scripts/eco_route_full.tcl flow/scripts/supplies.tcl
+ECO_ROUTE = mkdir -p $(@D)/route && ECO_IN=$< ECO_OUT=$@ ECO_WORK=$(@D)/route ECO_CHANGED=$(@D)/changed_nets.txt \
+  $(OPENROAD) -log $(@D)/route/route.log flow/scripts/eco_route_full.tcl
 
 # The base's route ECO swaps Vt in place for setup and slew, sizes the SRAM
 # clock branches that lie outside their window, buffers the hold misses at
-# the fast corner, routes only the changed nets, and trims the SRAM clock
+# the fast corner, routes the changed nets in the whole database, and trims the SRAM clock
 # branches by Vt on the routed layout.
 ifeq ($(REVISION_PATCHES),)
 $(FLOW_BUILD)/eco/swapped.odb: $(FLOW_BUILD)/route/teulon_urpf.odb flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/slack.tcl \
@@ -53,7 +56,7 @@ $(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/swapped.odb flow/scripts/route
 	$(OPENROAD) -log $(@D)/route_fix.log flow/scripts/route_fix.tcl
 
 $(FLOW_BUILD)/eco/routed.odb: $(FLOW_BUILD)/eco/repaired.odb $(ECO_ROUTE_FILES)
-	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route $(FLOW_BUILD)/eco/swapped.odb
+	$(ECO_ROUTE)
 
 # SRAM clock trim on the routed layout's own parasitics: Vt swaps of the
 # SRAM branch buffers only, which change no wire
@@ -66,7 +69,7 @@ endif
 # final database and GDS
 final: $(FLOW_BUILD)/final/teulon_urpf.gds
 
-$(FLOW_BUILD)/final/teulon_urpf.odb: $(FLOW_BUILD)/eco/teulon_urpf.odb flow/scripts/final.tcl
+$(FLOW_BUILD)/final/teulon_urpf.odb: $(FLOW_BUILD)/eco/teulon_urpf.odb flow/scripts/final.tcl flow/scripts/supplies.tcl
 	mkdir -p $(@D) $(VIEWS)
 	$(OPENROAD) -log $(@D)/final.log flow/scripts/final.tcl
 

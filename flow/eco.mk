@@ -20,7 +20,14 @@ export ECO_START_CHAINS := $(ECO_CHAINS_$(REV))
 
 ifneq ($(REVISION_PATCHES),)
 eco-plan: $(FLOW_BUILD)/eco/plan.txt
-eco-final: $(FLOW_BUILD)/final/teulon_urpf.gds $(FLOW_BUILD)/eco/new_cells.txt $(FLOW_BUILD)/eco/eco.spef
+eco-final: $(FLOW_BUILD)/final/teulon_urpf.gds $(FLOW_BUILD)/eco/new_cells.txt $(FLOW_BUILD)/eco/eco.spef \
+  $(FLOW_BUILD)/pdn/power_sources.toml
+
+# The revision keeps the grid of its start layout, and with it the bump feed
+# points that the grid stage wrote there.
+$(FLOW_BUILD)/pdn/power_sources.toml: $(ECO_START)/../pdn/power_sources.toml
+	mkdir -p $(@D)
+	cp $< $@
 eco-timing: $(FLOW_BUILD)/eco/eco.spef
 
 $(FLOW_BUILD)/start/teulon_urpf.odb: $(ECO_START)/teulon_urpf.odb
@@ -35,19 +42,19 @@ $(FLOW_BUILD)/eco/plan.txt: $(ECO_BASE_NETLIST) $(ECO_NETLIST) $(ECO_START)/teul
 	  --work $(@D)/netlists --out $@ --points $(@D)/points.txt | tee $(@D)/plan.log; test $${PIPESTATUS[0]} -eq 0
 
 # edits, placement and global route, then detailed route, in sessions of their own
-$(FLOW_BUILD)/eco/placed.odb: $(FLOW_BUILD)/start/teulon_urpf.odb $(FLOW_BUILD)/eco/plan.txt $(ECO_START_CHAINS) flow/scripts/eco_apply.tcl
+$(FLOW_BUILD)/eco/placed.odb: $(FLOW_BUILD)/start/teulon_urpf.odb $(FLOW_BUILD)/eco/plan.txt $(ECO_START_CHAINS) flow/scripts/eco_apply.tcl flow/scripts/supplies.tcl
 	$(OPENROAD) -log $(@D)/eco_apply.log flow/scripts/eco_apply.tcl
 
 # timing repair of the new logic at global route: setup at the slow corner,
 # then hold at the fast corner, each in a session of its own
-$(FLOW_BUILD)/eco/repaired_slow.odb: $(FLOW_BUILD)/eco/placed.odb flow/scripts/eco_repair.tcl flow/scripts/eco_place.tcl
+$(FLOW_BUILD)/eco/repaired_slow.odb: $(FLOW_BUILD)/eco/placed.odb flow/scripts/eco_repair.tcl flow/scripts/eco_place.tcl flow/scripts/supplies.tcl
 	ECO_CORNER=slow ECO_IN=$< ECO_OUT=$@ $(OPENROAD) -log $(@D)/eco_repair_slow.log flow/scripts/eco_repair.tcl
 
 $(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/repaired_slow.odb flow/scripts/eco_repair.tcl
 	ECO_CORNER=fast ECO_IN=$< ECO_OUT=$@ $(OPENROAD) -log $(@D)/eco_repair_fast.log flow/scripts/eco_repair.tcl
 
 $(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/repaired.odb $(ECO_ROUTE_FILES)
-	flow/scripts/eco_route.sh $< $(@D)/changed_nets.txt $@ $(@D)/route $(FLOW_BUILD)/start/teulon_urpf.odb
+	$(ECO_ROUTE)
 
 # timing on extracted parasitics, in a session that writes no database
 $(FLOW_BUILD)/eco/eco.spef: $(FLOW_BUILD)/eco/teulon_urpf.odb flow/scripts/eco_timing.tcl flow/scripts/slack.tcl
@@ -56,7 +63,7 @@ $(FLOW_BUILD)/eco/eco.spef: $(FLOW_BUILD)/eco/teulon_urpf.odb flow/scripts/eco_t
 # cells added and moved against the start layout, and the names for [frozen]
 $(FLOW_BUILD)/eco/new_cells.txt: $(FLOW_BUILD)/final/teulon_urpf.odb scripts/eco_cells.py
 	python3 scripts/eco_cells.py count $(ECO_START)/teulon_urpf.def $(FLOW_BUILD)/final/teulon_urpf.def \
-	  --except-list $@.tmp | tee $(@D)/cells.log; test $${PIPESTATUS[0]} -eq 0
+	  --except-list $@.tmp --frozen-list $(@D)/frozen_changes.txt | tee $(@D)/cells.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 endif
 

@@ -474,6 +474,8 @@ foreach span $spans {
 }
 puts "eco: [expr {[llength $fill] - $restored}] fill cells removed, $restored put back, $added added in the gaps"
 check_placement -verbose
+source flow/scripts/supplies.tcl
+teulon_supply_rules
 global_connect
 
 # global route of the changed nets

@@ -304,6 +304,8 @@ foreach inst $added {
 }
 eco_legalize new_cell "${revision}_FILL_${corner}_" "eco repair"
 check_placement -verbose
+source flow/scripts/supplies.tcl
+teulon_supply_rules
 global_connect
 
 # changed nets: every net of a new cell

@@ -11,6 +11,8 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 
 # every cell on the supplies
+source flow/scripts/supplies.tcl
+teulon_supply_rules
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
