@@ -58,8 +58,9 @@ $(FLOW_BUILD)/eco/repaired.odb: $(FLOW_BUILD)/eco/swapped.odb flow/scripts/route
 $(FLOW_BUILD)/eco/routed.odb: $(FLOW_BUILD)/eco/repaired.odb $(ECO_ROUTE_FILES)
 	$(ECO_ROUTE)
 
-# SRAM clock trim on the routed layout's own parasitics: Vt swaps of the
-# SRAM branch buffers only, which change no wire
+# SRAM clock trim and setup trim on the routed layout's own parasitics: Vt
+# swaps of SRAM branch buffers and of cells on the worst setup paths, which
+# change no wire
 $(FLOW_BUILD)/eco/teulon_urpf.odb: $(FLOW_BUILD)/eco/routed.odb flow/scripts/sram_trim.tcl flow/scripts/clock_tree.tcl flow/scripts/sram_windows.tcl
 	TRIM_MODE=extract TRIM_IN=$< TRIM_WORK=$(@D) $(OPENROAD) -log $(@D)/sram_trim_extract.log flow/scripts/sram_trim.tcl
 	TRIM_MODE=find TRIM_WORK=$(@D) TRIM_LIST=$(@D)/sram_trim.txt $(OPENROAD) -log $(@D)/sram_trim.log flow/scripts/sram_trim.tcl

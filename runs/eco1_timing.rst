@@ -143,3 +143,35 @@ without ``--record``. The other checks, one by one:
 
 Revision ``eco1`` is therefore not signed off, and ``eco2``, which starts from its routed
 database, was not made.
+
+Faults of run 56 mended (commit 6d55b15)
+----------------------------------------
+
+- ``gatesim``: the run ``update_yield+scan_reset`` fails on the RTL as well when the
+  simulator starts every register and memory word at random (``+verilator+rand+reset+2``),
+  with the same first miss at cycle 8,795. The bench's ``writes_under_workload`` loaded only
+  the words in use and relied on the others reading zero, and the SRAM contents at power-up
+  are not defined; gate-level runs always start at random. The task now loads every word,
+  the unused ones with zeros (the run grows from 15,573 to 18,253 cycles); the RTL passes
+  from zero and from random starts (seeds 1, 2, 3 and 5). No RTL change. The eco2 bench
+  passes all twelve of its runs from random starts on the RTL as well.
+- ``frozen``: ``scripts/eco_cells.py count`` writes ``frozen_changes.txt``, the removed start
+  cells and the new registers in sign-off's name form, and ``frozen_except.py`` lists those.
+  ``signoff run ... -D rev=eco1 --only frozen`` on run 55's layout passed 9 of 9 (84 placement
+  changes and 4 clock-tree changes allowed).
+- ``grid`` and ``ir``: the ECO stages and the final stage define the supply connection rules
+  before ``global_connect`` where the database has none (``flow/scripts/supplies.tcl``).
+- ``rebuilt``: the revision copies its start's grid sources file to ``build/eco1/pdn``.
+- ``drc`` and ``routing``: the ECO route is now the whole-database route of run 59.
+
+Run 58: the grant from the banks asked for, again
+-------------------------------------------------
+
+Before this record was read again, the RTL patch was rewritten once more along the lines of
+run 43 (the node-bank grant taken from whether a walker's request register names the bank,
+ahead of the age grant; first for all 16 banks, then for the pending write's bank only,
+with the overdue flag as a register). Both passed the bench with the crossbar's assertions
+on (a bank asked for and not held is read), and the first was planned: 430 new cells against
+the 300-cell limit, 365 of them copies of the crossbar's request decode. Run 43 had found the
+second over the limit too and no better in timing. Neither change was kept; the committed
+RTL is that of run 41, and its setup miss stays listed.

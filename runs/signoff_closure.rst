@@ -439,3 +439,48 @@ paths). Own checks: floorplan, Vt mix, four-state reset, scan shift and the cloc
 the clock report reads the clock mean at SS as sign-off does (367.6 ps), the SRAM pins 33.5 to
 68.3 ps ahead of it at SS and 10.5 to 42.3 at FF (node banks inside -28 to 76 and 11 to 177),
 and the port registers within 24.4 ps of it at every corner.
+
+Runs 57 to 60: the ECO route in the whole database
+---------------------------------------------------
+
+Run 57 started the detailed router on run 52's ``eco/repaired.odb`` (the route fix's database,
+which now keeps the router's patches), on 8 threads with nothing else running, fill taken
+out, all guides kept: the script of run 49's fourth variant. The first pass took 21.5 min
+and ended with 2,235 violations, of which 534 were M1 and 969 M2 metal spacing between a clock
+net and VDD or VSS (for example ``u_verdict/g_queue[2].entry_clk`` against VDD on M1). The
+second pass removed none of those (1,521 left, 534 M1 and 966 M2) in another 20.7 min at 32
+GB, so the run was stopped. The clock nets carry the tree builder's non-default rules
+(``CTS_NDR_*``, 690 nets); the router held their routed wires to those rules against the
+rails' shapes, which the full route of run 45 had left clean.
+
+Run 59 is the same route with the non-default rules taken off the unchanged nets for the
+router's session and put back after it (``flow/scripts/eco_route_full.tcl``, commit 6d55b15;
+run 59 ran it before its comments and final report check were written). The 98 changed nets
+had no rule. Passes: 739, then 11, then 0 violations; 22 min 45 s on 8 threads, 34.1 GB at
+peak, 0 antenna faults. The committed flow now routes every ECO this way, and the scratch
+copy (``eco_route.sh`` and its DEF helpers) is removed.
+
+Run 60 is the base flow of commit 6d55b15 from run 59's routed database on: the SRAM clock
+trim found every SRAM inside its window with margin (no swap; run 52 had moved bank 14's
+branch), then the final files, and ``signoff run signoff/teulon_urpf.toml --record`` (6
+jobs)::
+
+    FAIL  drc          3 of 5 items passed
+            fail pending/rule/M2.S.6: nothing fails under the pending row ...: remove the row
+            fail pending/rule/M3.S.6: nothing fails under the pending row ...: remove the row
+    FAIL  routing      6 of 8 items passed
+            fail pending/rules/Corner_Spacing/M2: nothing fails under the pending row ...
+            fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row ...
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.000886 ns (at least 0), u_core_reset/u_sync/q$_SDFF_PP0_/QN to
+            g_bank[7].u_node_bank/lookup_length4_below[14]$_DFF_P_/D; 2 of 14894 endpoints miss
+    SIGNOFF FAIL teulon_urpf-base (not signed off): 21 passed; failed: routing, drc, slack;
+    open: bench, coverage, mutants, gatesim, rtl
+
+The corner-spacing faults of runs 47 to 56 are gone from ``drc``'s windows and from
+``routing`` over the whole layout, so their four pending rows were removed. The rerouted wires
+moved two endpoints' setup by about 2 ps (run 53: +1.3 ps). The project's own checks passed on
+run 60's layout: floorplan, Vt mix, four-state reset, scan shift through all 16 chains, the
+densest tile's drop, ``rtl`` of the synthesized netlist, and the clock report (SRAM pins 32.7
+to 66.2 ps ahead of the mean at SS and 12.3 to 42.1 at FF; port registers within 26.0 ps at
+SS, 24.0 at TT, 23.6 at FF).

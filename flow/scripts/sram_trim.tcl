@@ -1,4 +1,5 @@
-# Teulon-URPF SRAM clock trim on the routed base, after the ECO route
+# Teulon-URPF SRAM clock trim and setup trim on the routed base, after the
+# ECO route
 #
 # The route ECO sizes an SRAM's clock branch on the parasitics of the wires
 # before the route fix, and the ECO route then routes the branch's tap net
@@ -9,9 +10,13 @@
 # Vt of the same size where that puts the pin deeper inside. The two Vt share
 # one layout, so no wire changes and the figure found here is the layout's.
 #
-# The ECO route's database is read back flat from DEF, and on it read_spef
-# finds only part of the nets, so the swaps are judged on a netlist written
-# from it, as the final layout's timing sessions are.
+# The swaps are judged on a netlist written from the routed database with
+# its extracted parasitics, as the final layout's timing sessions are (runs
+# 52 and 53 read the database back from DEF, where read_spef found only part
+# of the nets; the netlist form was kept after the ECO route moved into the
+# whole database in commit 6d55b15).
+# The same session then holds setup on the routed layout by Vt alone (see
+# "Setup on the routed layout" below).
 # TRIM_MODE=extract: extract the parasitics and write them with the netlist
 # (no database written, since a session that extracts drops the router's
 # patches).
@@ -61,12 +66,12 @@ if {$::env(TRIM_MODE) eq "apply"} {
     if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
       error "sram trim: $master_name does not fit in place of [$old getName]"
     }
-    puts "sram trim: $name from [$old getName] to $master_name"
+    puts "trim: $name from [$old getName] to $master_name"
     $inst swapMaster $master
     incr swapped
   }
   close $stream
-  puts "sram trim: $swapped branch buffers moved to another Vt"
+  puts "trim: $swapped cells moved to another Vt"
   write_db $::env(TRIM_OUT)
   exit
 }
@@ -149,9 +154,98 @@ foreach iterm [sram_clock_pins] {
     lappend trims [list [$buffer getName] [lindex $best 1]]
   }
 }
-set stream [open $::env(TRIM_LIST) w]
+puts "sram trim: [llength $trims] branch buffers to move to another Vt"
 foreach entry $trims {
-  puts $stream $entry
+  lassign $entry name master_name
+  replace_cell [sta_inst $name] $master_name
+}
+
+# Setup on the routed layout
+# The ECO route moves wires of the changed nets and their neighbours, so the
+# routed layout's setup can differ by a few ps from the route ECO's reading
+# before it (run 60: -0.9 ps at SS on two endpoints). While the worst setup
+# path at the slow corner is under the margin, a data cell of that path of
+# the LVT family moves to the SLVT cell of the same size, the same footprint,
+# so no wire changes. Of the path's cells the one that lowers the sum of the
+# negative setup slacks most is taken, where the worst setup slack does not
+# drop and the worst hold slack at the fast corner stays at or above the
+# smaller of its reading before and the hold margin. The worst setup path is
+# then read again, up to 20 times.
+set setup_margin 3.0
+set hold_margin 5.0
+proc worst_slack_ps {corner kind} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
+}
+proc negative_slack_ps {corner kind} {
+  return [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $kind]}]
+}
+# The path's cells as the database names them.
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [$pin instance]
+    set name [[sta::sta_to_db_inst $inst] getName]
+    dict set ::sta_insts $name $inst
+    if {[lsearch -exact $cells $name] < 0} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+set sta_insts {}
+proc sta_inst {name} {
+  if {[dict exists $::sta_insts $name]} {
+    return [dict get $::sta_insts $name]
+  }
+  return [sta::find_instance $name]
+}
+set setup_swaps {}
+set hold_before [worst_slack_ps fast min]
+set hold_floor [expr {min($hold_before, $hold_margin)}]
+for {set round 1} {$round <= 20} {incr round} {
+  set setup [worst_slack_ps slow max]
+  set total [negative_slack_ps slow max]
+  if {$setup >= $setup_margin} break
+  set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+  set best {}
+  foreach name [data_cells $path_end] {
+    set inst [sta_inst $name]
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+    if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $master]} continue
+    set candidate "${base}_ASAP7_75t_SL"
+    if {[$db findMaster $candidate] eq "NULL"} continue
+    replace_cell $inst $candidate
+    set gain [expr {[negative_slack_ps slow max] - $total}]
+    set worst [worst_slack_ps slow max]
+    set hold [worst_slack_ps fast min]
+    replace_cell $inst $master
+    if {$gain > 0.05 && $worst >= $setup && $hold >= $hold_floor && ($best eq {} || $gain > [lindex $best 2])} {
+      set best [list $name $candidate $gain $worst $hold]
+    }
+  }
+  if {$best eq {}} {
+    puts [format "setup trim: worst setup %.1f ps at SS, and no LVT data cell of its path helps" $setup]
+    break
+  }
+  lassign $best name candidate gain worst hold
+  replace_cell [sta_inst $name] $candidate
+  lappend setup_swaps [list $name $candidate]
+  puts [format "setup trim: %s to %s, worst setup %.1f to %.1f ps at SS (negative sum %.1f better), worst hold %.1f ps at FF" \
+    $name $candidate $setup $worst $gain $hold]
+}
+puts [format "setup trim: %d cells moved to SLVT; worst setup %.1f ps at SS, worst hold %.1f ps at FF (%.1f before)" \
+  [llength $setup_swaps] [worst_slack_ps slow max] [worst_slack_ps fast min] $hold_before]
+if {[worst_slack_ps slow max] < 0} {
+  error "setup trim: setup still misses at SS"
+}
+
+# The netlist read here escapes the hierarchy's '/' in a flat name, which the
+# routed database keeps plain.
+set stream [open $::env(TRIM_LIST) w]
+foreach entry [concat $trims $setup_swaps] {
+  lassign $entry name master_name
+  puts $stream [list [string map {"\\/" "/"} $name] $master_name]
 }
 close $stream
-puts "sram trim: [llength $trims] branch buffers to move to another Vt"
