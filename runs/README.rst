@@ -65,6 +65,12 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 54   e8acd69  6      eco1 ECO      -343.9    -149,002  -30.1          -         0    -           eco1_timing.rst
 55   5be13ab  8      eco1 ECO      -342.2    -147,249  -30.1          -         0    -           eco1_timing.rst
 56   5be13ab  12     eco1 sign-off -343.8    -         -              -         65   -           eco1_timing.rst
+57   47205cd  8      ECO route     -         -         -              -         1521 -           signoff_closure.rst
+59   6d55b15  8      ECO route     -         -         -              -         0    -           signoff_closure.rst
+60   6d55b15  6      sign-off      -0.9      -         1.3            -         0    -           signoff_closure.rst
+62   813de0a  8      setup trim    5.1       -         1.3            -         -    -           signoff_closure.rst
+65   813de0a  8, 10  whole flow    5.1       -         1.3            0         0    -           signoff_closure.rst
+66   813de0a  6      sign-off      5.1       -         1.6            -         0    -           signoff_closure.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -184,3 +190,7 @@ Run 6 rebuilt only the power grid on run 5's placement, candidate by candidate, 
 each with the project's drop check.
 
 The bench figures and the mutation runs are recorded in ``mutants.rst``.
+
+Runs 57 to 66 are in ``signoff_closure.rst``. Run 64's sign-off was cut off when its machine
+was shut down; on the replaced machine run 65 rebuilt every stage from an empty build folder
+and run 66 signed it off: SIGNOFF OPEN, with only the rows of ``signoff/pending`` open.

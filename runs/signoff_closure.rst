@@ -484,3 +484,41 @@ run 60's layout: floorplan, Vt mix, four-state reset, scan shift through all 16 
 densest tile's drop, ``rtl`` of the synthesized netlist, and the clock report (SRAM pins 32.7
 to 66.2 ps ahead of the mean at SS and 12.3 to 42.1 at FF; port registers within 26.0 ps at
 SS, 24.0 at TT, 23.6 at FF).
+
+Runs 61 to 66: setup trim and the whole run from an empty build folder
+----------------------------------------------------------------------
+
+Run 61 applied eco1 to run 60's base; its databases were left, since the base moved on. Run 62
+is the setup trim (``flow/scripts/sram_trim.tcl``, commit 813de0a) on run 60's routed layout:
+one swap, ``u_req_xbar/_10828_`` AO32x1 from LVT to SLVT, setup -0.9 to +5.1 ps at SS, hold
+1.3 ps at FF unchanged. Run 63 made the final files with it and run 64 started sign-off on
+them; the machine was shut down before run 64 ended, so its verdict was never read and its
+reports are lost.
+
+On the replaced machine the build folder was empty. Run 65 is the whole flow from it at the
+content of commit 813de0a (the script's header comment was reworded after the flow had read
+it; no command changed): ``make grt`` on 8 threads, ``make route`` on 10, ``make final
+views`` on 8, 2 h 40 min in all (detailed routing 1 h 17 min; the ECO route in the whole
+database 26.8 min, passes 739, 22, 11, 0 violations, 33.6 GB at peak). Placement, tree and
+global route repeated runs 27 to 29 (global route after the second repair: setup -3.4 ps,
+TNS -7.1 ps, hold +2.1 ps at FF), the route ECO read +7.2 ps, and the trim found the same one
+swap as run 62 (-0.9 to +5.1 ps). Run 66 is ``signoff run signoff/teulon_urpf.toml --record
+-j 6`` on run 65's layout (58 min)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    OPEN  bench 15 of 16, coverage 1 of 2, mutants 0 of 1, gatesim 22 of 24, rtl 5 of 6
+    SIGNOFF OPEN teulon_urpf-base (not signed off): 24 passed; open: bench, coverage,
+    mutants, gatesim, rtl; not applicable: frozen, antenna, levels, faults, record
+
+Recorded figures: setup +5.1 ps at SS, hold +1.6 ps at FF, 118.2 mW, 933,110 um of wire. Every
+open item is a row of ``signoff/pending`` (the base's ``res_valid`` erratum that eco1 fixes,
+and the ``tool:`` row of ``rtl``, tried again here with signoff 1.6d: 5 of 6). The project's
+own checks passed on run 65's layout: floorplan (45.97%, channels 12.913 um), Vt mix (19.38%
+SLVT of 62,492 cells), four-state reset (200 cycles), scan shift through all 16 chains (5,907
+flops, longest 392, 5,120 SRAM words kept), densest tile 1.10% VDD and 1.09% VSS, ``rtl`` of
+the synthesized netlist, and the clock report (SRAM pins 32.7 to 66.2 ps ahead of the mean at
+SS and 12.3 to 42.1 at FF; port registers within 26.0, 24.0 and 23.6 ps at SS, TT and FF).
+eco1 and eco2 were not made again on the replaced machine.

@@ -16,40 +16,42 @@ was not drawn again.
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst`. The base's layout figures are from runs 52
-and 53 at commit 602d027 (run 45's routed database, with the route ECO, route fix, ECO route
-and SRAM clock trim of that commit); earlier figures name their run. Timing is at the slow
+Figures come from the runs in `runs/README.rst`. The base's layout figures are from runs 65
+and 66 at commit 813de0a (the whole flow from an empty build folder, then `signoff run` with
+`--record` and the project's own checks); earlier figures name their run. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty,
 and hold at FF. The SRAM views are typical only, so paths through the SRAMs and the SRAMs'
 power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +1.3 ps at SS, hold +1.9 ps at FF, func and shift | run 53 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 24.4 ps at SS, 23.5 at TT, 23.3 at FF; sign-off `clocks` (port skew, clock slew) passes 16 of 16 | run 53, `scripts/clock_report.tcl` |
-| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 33.5 to 68.3 ps at SS, 10.5 to 42.3 at FF (the 10.5 is a result SRAM); the window read again with the kit's resistances is narrower (open item) | run 53, `scripts/clock_report.tcl` |
-| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.10% VDD, 1.09% VSS; worst point 1.20% and 1.91% (vectorless) | run 53, `scripts/ir_tile.tcl` |
-| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 cells in the final netlist | run 53, `scripts/vt_mix.py` |
-| Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 53, `scripts/check_floorplan.py` |
-| Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.09 x 328.86 um (77,639.9 um2) | run 53 |
-| Macro channels | >= 12 um | 12.91 um | run 53, `scripts/check_floorplan.py` |
-| Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 53 |
-| DRC and LVS | no class of error beyond a stock block's | `lvs` passes; `drc` fails on 3 M2.S.6 and 4 M3.S.6 corner-spacing markers and `routing` on 20 corner-spacing faults, all next to nets that the ECO route routed (listed open) | run 53 |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +5.1 ps at SS, hold +1.6 ps at FF, func and shift | run 66 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 26.0 ps at SS, 24.0 at TT, 23.6 at FF; sign-off `clocks` (port skew, clock slew) passes 16 of 16 | run 66, `scripts/clock_report.tcl` |
+| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 32.7 to 66.2 ps at SS, 12.3 to 42.1 at FF; the window read again with the kit's resistances is narrower (open item) | run 66, `scripts/clock_report.tcl` |
+| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.10% VDD, 1.09% VSS; worst point 1.20% and 1.91% (vectorless) | run 66, `scripts/ir_tile.tcl` |
+| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 cells in the final netlist | run 66, `scripts/vt_mix.py` |
+| Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 66, `scripts/check_floorplan.py` |
+| Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.09 x 328.86 um (77,639.9 um2) | run 66 |
+| Macro channels | >= 12 um | 12.91 um | run 66, `scripts/check_floorplan.py` |
+| Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 66 |
+| DRC and LVS | no class of error beyond a stock block's | `lvs`, `drc` (3 of 3) and `routing` (6 of 6) pass; the corner-spacing faults of runs 47 to 56 went with the ECO route in the whole database (run 59) | run 66 |
 | Detailed routing time | under two hours (closure aim) | 1 h 28 min on 10 threads | run 45 |
-| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 53, bench `+test=workload` |
-| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 53, bench `+test=workload` |
-| IPv4 pair latency | <= 32 cycles | 30 | run 53, bench `+test=latency` |
-| IPv6 pair latency | <= 66 cycles | 58 | run 53, bench `+test=latency` |
-| Trie step | <= 5 cycles | 4 | run 53, bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 53, `scripts/scan_shift.sh` |
-| Reset | no control output unknown after reset | passes, 200 cycles | run 53, `scripts/reset_xcheck.sh` |
+| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 66, bench `+test=workload` |
+| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 66, bench `+test=workload` |
+| IPv4 pair latency | <= 32 cycles | 30 | run 66, bench `+test=latency` |
+| IPv6 pair latency | <= 66 cycles | 58 | run 66, bench `+test=latency` |
+| Trie step | <= 5 cycles | 4 | run 66, bench `+test=latency` |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 66, `scripts/scan_shift.sh` |
+| Reset | no control output unknown after reset | passes, 200 cycles | run 66, `scripts/reset_xcheck.sh` |
 
 ## Status
 
-The design is **not signed off**. The whole `make signoff` run on the base (run 53, commit
-602d027) ends SIGNOFF OPEN: every check that fails stands in `signoff/pending`, and the
-project's own checks pass. Figures in this README come from runs 52 and 53 unless a row names
-another run; the documents were brought up to date at the commit that records run 53.
+The design is **not signed off**. The whole flow from an empty build folder (run 65, commit
+813de0a, 2 h 40 min on 8 and 10 threads) and its sign-off run (run 66, `signoff run
+signoff/teulon_urpf.toml --record -j 6`) end SIGNOFF OPEN: 24 checks pass, and the open ones
+(bench, coverage, mutants and gatesim on the base's `res_valid` erratum, and the `tool:` row of
+`rtl`) are the rows of `signoff/pending`. The project's own checks pass on run 65's layout.
+Figures in this README come from runs 65 and 66 unless a row names another run.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
@@ -57,10 +59,10 @@ Closed:
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
   clock trees, global and detailed routing, fill, the route ECO, route fix, ECO route and SRAM
   clock trim, GDS and hand-off views, all from `make`.
-- In run 53, `slack` (36 of 36), `clocks` (16 of 16), `electrical`, `parasitics`, `lvs`,
-  `grid`, `ir`, `power`, `placement`, `macros`, `equiv`, `crossings`, `constrained`, `sdc` and
-  `goals` pass.
-- Own checks on run 52's layout: floorplan, Vt mix, four-state reset, scan shift through all
+- In run 66, `slack` (36 of 36), `clocks` (16 of 16), `drc` (3 of 3), `routing` (6 of 6),
+  `electrical`, `parasitics`, `lvs`, `grid`, `ir`, `power`, `placement`, `macros`, `equiv`,
+  `crossings`, `constrained`, `exceptions`, `sdc` and `goals` pass.
+- Own checks on run 65's layout: floorplan, Vt mix, four-state reset, scan shift through all
   16 chains, the clock report (port registers and every SRAM clock pin inside the
   specification's window) and the densest tile's static drop.
 - The route ECO sizes SRAM clock branches that lie outside their window, and a trim after the
@@ -82,7 +84,7 @@ Open:
   run again: on this machine it needs over 30 GB alone (`runs/signoff_closure.rst`).
 - `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
   `res_valid` erratum, which the run `scan_reset` finds and revision `eco1` fixes.
-- `rtl` (`signoff/pending`, a `tool:` row, tried again in run 53 with signoff 1.6d): 16 of
+- `rtl` (`signoff/pending`, a `tool:` row, tried again in run 53 and run 66 with signoff 1.6d): 16 of
   5,680 registers (`lookup_ctx` of each node bank) differ on the final netlist, which `equiv`
   proves equal to the synthesized netlist, and `make rtl-synth` passes `rtl` on that netlist.
 - SRAM clock window: read again with the kit's resistances on run 50's layout, the node
