@@ -446,8 +446,8 @@ Signals use M1 to M7, and M8 and M9 carry power.
 Power grid
 ----------
 
-The static drop limit is 3% of the supply on each rail, with 2.5 mW for each SRAM. We expect
-about 50 mW in the SRAMs and 30 to 60 mW in the logic. The walkers and crossbars put about 60%
+The static drop limit is 3% of the supply on each rail, with 2.5 mW for each SRAM. The estimate
+is about 50 mW in the SRAMs and 30 to 60 mW in the logic. The walkers and crossbars put about 60%
 of the logic power in the middle third of the band, near 3 W/mm2, so the drop is judged on the
 densest 50 um tile and not on the average.
 
@@ -679,7 +679,7 @@ A lookup thus loses a bank to a write in at most one cycle for each write, the 1
 lookups sharing no bank with the write lose nothing. Update throughput falls from one write
 every 2 cycles to one every 17 cycles at worst, when every write goes to a bank that lookups
 ask for in each cycle. The node banks are busy in about a quarter of the cycles under the
-sustained workload, so we expect most writes to find their bank free within a cycle or two.
+sustained workload, so most writes are expected to find their bank free within a cycle or two.
 Writes are still done one at a time and in the order of their transfers, and a fence still
 waits for the write before it, so the table rewrite procedure of the base is unchanged. A
 lookup that starts after a write's transfer can read the old word for up to 15 cycles longer

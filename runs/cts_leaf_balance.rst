@@ -13,8 +13,8 @@ The builder puts the 333 clock gates on a tree of their own ("Clock net "clk" fo
 333 sinks", 3 to 4 buffers deep) and the 2,010 free flops on a second one ("clk_regs", 6
 buffers deep). Each gate then gets a private subtree, even the 256 mode-table gates with two
 flops each, which get three buffers ("Created 3 clock buffers", fanout ``1:2``). The
-latency balancer added only 32 to 38 delay buffers. We timed every flop clock pin at SS with
-placement parasitics and grouped the pins by the gate above them (``+`` is later than the
+latency balancer added only 32 to 38 delay buffers. Every flop clock pin was timed at SS with
+placement parasitics, and the pins are grouped by the gate above them (``+`` is later than the
 mean):
 
 ============================================  =======  ==========  ===============

@@ -181,5 +181,6 @@ Cycle C keeps 208 ps on the routed layout, against 302 ps at placement, so mergi
 would still fail, as the plan says.
 
 Not run: the hand-off views were written (``make views``) but not compared with anything, and
-the model view's hold at FF reads -15.9 ps at the ports without a driving cell; ``rtl`` on
+the model view's hold at FF reads -15.9 ps at the ports without a driving cell (explained in the
+integration notes, Timing views); ``rtl`` on
 the final netlist stays a ``tool:`` row.

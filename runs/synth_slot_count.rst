@@ -27,7 +27,7 @@ Cell area       7,260 um2       5,558 um2
 
 The banks and the periphery don't scale with the slot count, and the walkers and crossbars
 scale with it, so 8 slots (52,097 cells) come nearest 50,000. 9 slots would give about
-55,000. We set ``N_SLOTS = 8``. The throughput targets scale in proportion: 4.5 cycles per
+55,000. ``N_SLOTS`` is set to 8. The throughput targets scale in proportion: 4.5 cycles per
 IPv4 pair and 9 per IPv6 pair at 8 slots, against estimates of 3.4 and 6.9 without
 conflicts.
 
