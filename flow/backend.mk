@@ -87,7 +87,12 @@ $(FLOW_BUILD)/final/teulon_urpf.gds: $(FLOW_BUILD)/final/teulon_urpf.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1
 
 # hand-off views, one session for each corner
-views: $(foreach corner,ss tt ff,$(VIEWS)/teulon_urpf_$(corner).lib) $(FLOW_BUILD)/final/teulon_urpf.gds
+views: $(foreach corner,ss tt ff,$(VIEWS)/teulon_urpf_$(corner).lib) $(FLOW_BUILD)/final/teulon_urpf.gds \
+  $(foreach mode,func shift,$(VIEWS)/teulon_urpf_$(mode).sdc)
+
+# constraints of each mode for the top, flat
+$(VIEWS)/teulon_urpf_%.sdc: $(FLOW_BUILD)/final/teulon_urpf.odb flow/constraints/%.sdc flow/scripts/views_sdc.tcl
+	VIEW_MODE=$* $(OPENROAD) -log $(@D)/views_sdc_$*.log flow/scripts/views_sdc.tcl
 
 $(VIEWS)/teulon_urpf_model.sdc: flow/constraints/func.sdc
 	mkdir -p $(@D)

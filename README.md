@@ -70,18 +70,14 @@ Closed:
 - Timing sessions on the final layout (views, clock report, SRAM window, step paths) link the
   final netlist and, from commit 602d027, extract with the kit's resistances; before that they
   timed the clock about 10 ps early against sign-off (`doc/integration.rst`).
-- Detailed routing takes 1 h 28 min on 10 threads (run 45), inside the two-hour aim.
-- CI (`make ci`) passed in a fresh clone at commit 5be13ab with an empty HOME, 14 of 14
-  steps, in 17 minutes on 3 threads for the bench and 3 for the flow, beside a revision's
-  build.
+- Detailed routing takes 1 h 17 min on 10 threads (run 65), inside the two-hour aim, and the
+  ECO route in the whole database (from commit 6d55b15) leaves no corner-spacing fault.
+- CI (`make ci`: model, bench, coverage and mutants on the RTL, the benches of `eco1` and
+  `eco2` on their patched RTL, and the flow through global placement with the early sign-off,
+  floorplan, scan shift, Vt mix and four-state reset checks) passed in a fresh clone with an
+  empty HOME at commit 19629e1 in 16 minutes, inside the 20-minute aim.
 
 Open:
-- `drc` and `routing`: 7 corner-to-corner markers and 20 corner-spacing faults next to nets
-  that the ECO route routed in its scratch copy, where the held neighbours are special nets.
-  Runs 35 and 48 tried to remove them inside the scratch copy. Run 49 routed the ECO in the
-  full database instead; its first pass did not finish, because the route fix had dropped the
-  router's 116,797 patches from its database (mended in commit 7e8a0c7). That route was not
-  run again: on this machine it needs over 30 GB alone (`runs/signoff_closure.rst`).
 - `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
   `res_valid` erratum, which the run `scan_reset` finds and revision `eco1` fixes.
 - `rtl` (`signoff/pending`, a `tool:` row, tried again in run 53 and run 66 with signoff 1.6d): 16 of
