@@ -104,8 +104,18 @@ if {$corner eq "slow"} {
       dict set detached [$net getName] 1
       if {$inversions % 2} {
         incr far_inputs
+        # The inverter goes beside the root's driver, so that the long wire
+        # is on the inverter's own output, which the repair can size, and
+        # not on the root net, whose driver belongs to the start layout (run
+        # 56: 0.355 ns of slew at such an inverter's input placed beside
+        # the new cell).
+        set ix $x
+        set iy $y
+        if {$driver ne ""} {
+          lassign [cell_centre [$driver getInst]] ix iy
+        }
         eco_buffer $root {} INVx2_ASAP7_75t_SL "${revision}_root_$far_inputs" "${revision}_root_net_$far_inputs" \
-          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+          [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}]
         $iterm connect [$block findNet "${revision}_root_net_$far_inputs"]
       } else {
         $iterm connect $root
@@ -229,6 +239,11 @@ report_corner_slack "eco before repair ($corner)"
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -format full_clock_expanded -fields {fanout cap slew} -digits 1
 if {$corner eq "slow"} {
   keep_start_cells 1
+  # Slew and load of the nets that new cells drive, by sizing those cells,
+  # with margins for the extracted wire as at global route (run 56: 34
+  # pins over the slew limit at SS on the ECO's own gates).
+  repair_design -slew_margin 35 -cap_margin 25 -verbose
+  report_corner_slack "eco after design repair ($corner)"
   repair_timing -setup -setup_margin 15 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -verbose
   keep_start_cells 0
