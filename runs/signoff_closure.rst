@@ -522,3 +522,22 @@ flops, longest 392, 5,120 SRAM words kept), densest tile 1.10% VDD and 1.09% VSS
 the synthesized netlist, and the clock report (SRAM pins 32.7 to 66.2 ps ahead of the mean at
 SS and 12.3 to 42.1 at FF; port registers within 26.0, 24.0 and 23.6 ps at SS, TT and FF).
 eco1 and eco2 were not made again on the replaced machine.
+
+Run 67: the whole flow again on a replaced machine
+--------------------------------------------------
+
+The build folder was empty again at the start of the session of commit c0e4f28. Run 67 is the
+flow from it at the content of commit 813de0a for every stage to GDS (the later commits change
+documents, the ECO repair and the hand-off SDC only), with the thread counts of run 65:
+``make grt`` on 8 threads (16:41 to 17:45), ``make route`` on 10 (to 19:54) and ``make final``
+on 8 (to 21:14), 4 h 33 min in all. Every figure that the stages print repeats run 65: global
+route after the second repair setup -3.4 ps and TNS -7.1 ps at SS, hold +2.1 ps at FF;
+detailed routing's passes 23,923, 4,794, 3,717, 118 and 0 violations; the route ECO +7.2 ps;
+the ECO route in the whole database 739, 22, 11 and 0 violations (peak 33.2 GB); the trim's
+one swap (``u_req_xbar/_10828_``, -0.9 to +5.1 ps at SS, hold +1.3 ps at FF); 933,105 um of
+wire after the ECO route. Only the times differ: this machine of the same kind took 2 h 05 min
+for detailed routing (run 65: 1 h 17 min) and 41.9 min for the ECO route (26.8 min), so the
+two-hour aim for detailed routing is met on run 65's machine and missed by 5 minutes on this
+one. The sign-off run was not repeated on run 67's layout, so no verdict is measured on it; the
+base's sign-off figures stay those of run 66 on run 65's layout. Run 67's layout is the start
+of revision ``eco1`` (run 68, ``eco1_timing.rst``).

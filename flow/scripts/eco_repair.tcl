@@ -239,11 +239,9 @@ report_corner_slack "eco before repair ($corner)"
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -format full_clock_expanded -fields {fanout cap slew} -digits 1
 if {$corner eq "slow"} {
   keep_start_cells 1
-  # Slew and load of the nets that new cells drive, by sizing those cells,
-  # with margins for the extracted wire as at global route (run 56: 34
-  # pins over the slew limit at SS on the ECO's own gates).
-  repair_design -slew_margin 35 -cap_margin 25 -verbose
-  report_corner_slack "eco after design repair ($corner)"
+  # repair_design is not run here: with the start cells kept it stops at the
+  # first net whose loads it can't buffer (RSZ-3006 on a kept load pin,
+  # run 68), and with them free it may size cells of the start layout.
   repair_timing -setup -setup_margin 15 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -verbose
   keep_start_cells 0
