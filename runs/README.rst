@@ -71,6 +71,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 62   813de0a  8      setup trim    5.1       -         1.3            -         -    -           signoff_closure.rst
 65   813de0a  8, 10  whole flow    5.1       -         1.3            0         0    -           signoff_closure.rst
 66   813de0a  6      sign-off      5.1       -         1.6            -         0    -           signoff_closure.rst
+67   813de0a  8, 10  whole flow    5.1       -         1.3            0         0    -           signoff_closure.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -194,3 +195,8 @@ The bench figures and the mutation runs are recorded in ``mutants.rst``.
 Runs 57 to 66 are in ``signoff_closure.rst``. Run 64's sign-off was cut off when its machine
 was shut down; on the replaced machine run 65 rebuilt every stage from an empty build folder
 and run 66 signed it off: SIGNOFF OPEN, with only the rows of ``signoff/pending`` open.
+
+Run 67 is the whole flow once more from an empty build folder on a replaced machine, at the
+content of commit 813de0a for every stage to GDS. Its stages print the same figures as run 65's,
+in 4 h 33 min against 2 h 40 min; its layout was not signed off, and it is the start of
+revision ``eco1`` in run 68 (``eco1_timing.rst``).

@@ -35,7 +35,7 @@ power are estimates.
 | Macro channels | >= 12 um | 12.91 um | run 66, `scripts/check_floorplan.py` |
 | Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 66 |
 | DRC and LVS | no class of error beyond a stock block's | `lvs`, `drc` (3 of 3) and `routing` (6 of 6) pass; the corner-spacing faults of runs 47 to 56 went with the ECO route in the whole database (run 59) | run 66 |
-| Detailed routing time | under two hours (closure aim) | 1 h 28 min on 10 threads | run 45 |
+| Detailed routing time | under two hours (closure aim) | 1 h 17 min on 10 threads; 2 h 05 min with the same figures on the slower machine of run 67 | runs 65 and 67 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 66, bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 66, bench `+test=workload` |
 | IPv4 pair latency | <= 32 cycles | 30 | run 66, bench `+test=latency` |
@@ -51,7 +51,11 @@ The design is **not signed off**. The whole flow from an empty build folder (run
 signoff/teulon_urpf.toml --record -j 6`) end SIGNOFF OPEN: 24 checks pass, and the open ones
 (bench, coverage, mutants and gatesim on the base's `res_valid` erratum, and the `tool:` row of
 `rtl`) are the rows of `signoff/pending`. The project's own checks pass on run 65's layout.
-Figures in this README come from runs 65 and 66 unless a row names another run.
+Figures in this README come from runs 65 and 66 unless a row names another run. Run 67
+(this README's commit's session) built the base again from an empty build folder on a
+replaced, slower machine: every stage printed the same figures as run 65, and the own checks
+on its layout gave the same figures as on run 65's; its layout was not signed off, and it is
+the start of revision `eco1` (run 68).
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
@@ -143,7 +147,7 @@ off.
 | `make route` | detailed route from the `grt` database, then fill |
 | `make eco` | the base's route ECO: setup and slew repair by Vt swap in place on extracted parasitics (`ECO_REPAIR=0`: extraction only), sizes for SRAM clock branches outside their window, then the route fix (those sizes, own buffers for registers on level-4 clock nets, hold buffers at FF) with only its nets routed again, and the SRAM clock trim by Vt on the routed layout |
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
-| `make signoff` | the whole flow to GDS, `signoff run --record` and the project's own checks on the final layout (hours) |
+| `make signoff` | every revision to GDS and views (base, then `eco1` and `eco2` by ECO with their `[frozen]` lists), `signoff run --record` on each, scan shift on each, and the project's other own checks on the base's layout; finished stages are not redone, so a stopped run goes on (`REVISIONS="base eco1"` limits it; hours) |
 | `make REV=eco1 eco-plan eco-final` | the functional ECO of a revision on the routed database before it: plan, edits and placement, repair of the new logic, routing of the changed nets, final files and the cell count; then `python3 scripts/frozen_except.py eco1` writes the new cells into the revision's `[frozen]` table |
 | `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final layout |
 | `make sram-window` | the window of SRAM clock offsets that the routed paths allow, at SS and FF |
