@@ -7,12 +7,10 @@ adjacencies from 4 result SRAMs, applies the loose reverse-path rules to the sou
 discard rule to the destination, and returns a 32-bit verdict. It is built flat in ASAP7 at
 1.0 GHz with about 50,000 standard cells and 20 `fakeram_256x128` macros.
 
-![Final layout of run 46 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) at the west edge](runs/final_run35.png)
+![Final layout of run 67 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) and update port (brown) at the west edge](runs/final_run67.png)
 
-Final layout of run 46, cells coloured by unit (made by `scripts/layout_picture.py` from the
-final DEF; the picture is byte for byte that of run 35, whose name it keeps). Runs 50 and 52
-change three SRAM clock branch buffers of that layout and route their nets again; the picture
-was not drawn again.
+Final layout of the base, run 67, cells coloured by unit (made by `scripts/layout_picture.py`
+from the final DEF). The ECO revisions add at most 300 cells to it and are not drawn.
 
 ## Targets and results
 
