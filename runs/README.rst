@@ -72,6 +72,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 65   813de0a  8, 10  whole flow    5.1       -         1.3            0         0    -           signoff_closure.rst
 66   813de0a  6      sign-off      5.1       -         1.6            -         0    -           signoff_closure.rst
 67   813de0a  8, 10  whole flow    5.1       -         1.3            0         0    -           signoff_closure.rst
+68   ba27d63  8      eco1 ECO      -325.2    -129,191  -30.1          -         0    -           eco1_timing.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -200,3 +201,5 @@ Run 67 is the whole flow once more from an empty build folder on a replaced mach
 content of commit 813de0a for every stage to GDS. Its stages print the same figures as run 65's,
 in 4 h 33 min against 2 h 40 min; its layout was not signed off, and it is the start of
 revision ``eco1`` in run 68 (``eco1_timing.rst``).
+Run 68 is revision ``eco1`` made on run 67's layout; its timing is at placement parasitics
+after the ECO's repair, and its DRC count is the ECO route's.

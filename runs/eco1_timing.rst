@@ -175,3 +175,27 @@ on (a bank asked for and not held is read), and the first was planned: 430 new c
 the 300-cell limit, 365 of them copies of the crossbar's request decode. Run 43 had found the
 second over the limit too and no better in timing. Neither change was kept; the committed
 RTL is that of run 41, and its setup miss stays listed.
+
+Run 68: eco1 made on run 67's base
+----------------------------------
+
+``make REV=eco1 NUM_CORES=8 eco-final`` on run 67's routed base, with two changes to the
+repair stage (``flow/scripts/eco_repair.tcl``). A far input taken again from its root through a
+new inverter now gets that inverter beside the root's driver, so that the long wire is on the
+new inverter's output and not on a start net whose driver can't be sized (run 56's worst slew,
+0.355 ns at ``eco1_root_12/A``, was at such an inverter placed beside its load). A slew and
+load repair (``repair_design``) of the nets that new cells drive was tried as well and stopped
+the session at the first net whose loads were kept cells of the start layout (RSZ-3006); it was
+taken out again, and the stage was made again from the placed database.
+
+Figures: the same plan as runs 54 and 55 (556 changed points, 106 new cells, 102 logic and 4
+registers), 21 inverters for far inputs and 32 tree buffers at the slow corner, no hold buffer
+at the fast corner. Setup at SS at placement parasitics -508.9 ps before the repair and -325.2
+ps after it (run 55: -342.2 ps); hold at FF -30.1 ps at placement parasitics, on 149 endpoints
+whose data nets belong to the start layout, which the ECO leaves alone. The ECO route in the
+whole database took 37 min on 8 threads (passes 1,874, 110, 70, 1, 1 and 0 violations, peak
+33.7 GB). The count against the start layout passed: 159 cells added, 84 removed, none moved
+or resized, 726 fill cells added and 787 removed (``eco cells PASS: 159 cells added or moved,
+at most 300``). ``scripts/frozen_except.py eco1`` wrote the same 88 changes as the committed
+list. The ECO's own timing session reads -189.1 ps of setup at SS and +1.8 ps of hold at FF,
+but it annotates only part of the flat database's nets, so the sign-off run is the measure.

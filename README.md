@@ -50,7 +50,7 @@ signoff/teulon_urpf.toml --record -j 6`) end SIGNOFF OPEN: 24 checks pass, and t
 (bench, coverage, mutants and gatesim on the base's `res_valid` erratum, and the `tool:` row of
 `rtl`) are the rows of `signoff/pending`. The project's own checks pass on run 65's layout.
 Figures in this README come from runs 65 and 66 unless a row names another run. Run 67
-(this README's commit's session) built the base again from an empty build folder on a
+built the base again from an empty build folder on a
 replaced, slower machine: every stage printed the same figures as run 65, and the own checks
 on its layout gave the same figures as on run 65's; its layout was not signed off, and it is
 the start of revision `eco1` (run 68).
@@ -89,25 +89,19 @@ Open:
   banks' overlap window is -24 to 53 ps at SS, and nine banks lie between 56 and 75 ps, each
   inside the range of its own paths; the check keeps the specification's window until the tree
   is built again (specification, Clock trees).
-- Revision `eco1` misses setup by 232 to 344 ps at SS at placement parasitics (runs 41 to 43
-  and 54, `runs/eco1_timing.rst`), because the update yield puts the lookups' bank arbitration
-  in front of the write's grant; it is a listed miss. Its ECO was made by script on run 52's
-  routed base (run 54: 106 planned cells and 32 tree buffers, 158 cells added and 85 removed
-  against the start layout, within the 300-cell limit), which showed two faults of the ECO
-  planner (a net named as its cell, and a loop through the `res_valid` port buffer); both are
-  mended, and run 55 made it again (159 added, 84 removed). Its sign-off run (run 56) ends
-  SIGNOFF FAIL: `slack` (setup -343.8 ps at SS), `electrical` (34 slew pins at
-  SS on the ECO's own gates), `frozen` (the except list names the new cells, where the check
-  wants the removed cells and new clock sinks), `grid` (fill put back by the ECO placement is
-  not on the supplies: the start layout from DEF has no global connection rules), `drc` (65
-  corner-spacing markers next to the ECO route's nets) and `gatesim` (the run
-  `update_yield+scan_reset` fails at gate level from every random start state, and passes on
-  the RTL), `routing` (131 corner-spacing faults), `ir` (the new cells are on no supply) and
-  `rebuilt`/`record` (no grid sources file or recorded row for a revision); `equiv`,
-  `structure`, `bench`, `coverage`, `mutants`, `lvs`, `placement` and `clocks` pass
-  (`runs/eco1_timing.rst`). No hand-off views of the revision were written.
+- Revision `eco1` misses setup by 232 to 344 ps at SS (runs 41 to 43, 54 to 56 and 58,
+  `runs/eco1_timing.rst`), because the update yield puts the lookups' bank arbitration in
+  front of the write's grant; three different RTL attempts did not remove it, and it is a
+  listed miss. Its ECO is made by script on the routed base: run 68 on run 67's layout (106
+  planned cells, 21 inverters for far inputs, 32 tree buffers; 159 cells added and 84 removed
+  against the start layout, within the 300-cell limit; setup -325.2 ps at SS at placement
+  parasitics, against -342.2 ps in run 55). The faults that run 56's sign-off found in the ECO
+  machinery (`frozen` list, supplies of put-back fill, grid sources, corner spacing next to the
+  ECO route's nets, the gate-level bench's unloaded SRAM words) are mended (commit 6d55b15).
+  Run 69, the sign-off run of run 68's layout (`signoff run ... -D rev=eco1 --record`), had
+  not ended at this commit; its verdict is not in this README unless a later commit adds it.
 - Revision `eco2` starts from the routed `eco1` database and was not made on the layout; its
-  patches and bench pass (CI at 5be13ab).
+  patches and bench pass in CI.
 - No release is tagged.
 
 ## Layout of the repository
