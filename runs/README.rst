@@ -73,6 +73,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 66   813de0a  6      sign-off      5.1       -         1.6            -         0    -           signoff_closure.rst
 67   813de0a  8, 10  whole flow    5.1       -         1.3            0         0    -           signoff_closure.rst
 68   ba27d63  8      eco1 ECO      -325.2    -129,191  -30.1          -         0    -           eco1_timing.rst
+69   ba27d63  12     eco1 sign-off -293.8    -         pass           -         -    -           eco1_timing.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -203,3 +204,5 @@ in 4 h 33 min against 2 h 40 min; its layout was not signed off, and it is the s
 revision ``eco1`` in run 68 (``eco1_timing.rst``).
 Run 68 is revision ``eco1`` made on run 67's layout; its timing is at placement parasitics
 after the ECO's repair, and its DRC count is the ECO route's.
+Run 69 is the sign-off run of run 68's layout; its slack figures are sign-off's, and its
+verdict was not read when it was recorded (``eco1_timing.rst``).

@@ -199,3 +199,29 @@ or resized, 726 fill cells added and 787 removed (``eco cells PASS: 159 cells ad
 at most 300``). ``scripts/frozen_except.py eco1`` wrote the same 88 changes as the committed
 list. The ECO's own timing session reads -189.1 ps of setup at SS and +1.8 ps of hold at FF,
 but it annotates only part of the flat database's nets, so the sign-off run is the measure.
+
+Run 69: sign-off of eco1 on run 68's layout
+-------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco1 --record -j 12`` on run 68's layout, with
+the ``[frozen]`` list that ``scripts/frozen_except.py eco1`` wrote. Every fault of run 56's
+sign-off that was mended in commit 6d55b15 is gone: ``frozen`` (9 of 9), ``grid`` (7 of 7),
+``gatesim`` (24 of 24, every gate-level run of the revision's bench from random starts),
+``rebuilt`` and ``lvs`` (7 of 7) pass. ``electrical`` passes 13 of 13 as well: the slew on the
+ECO's far-input inverters is gone with their new place. ``bench`` (16 of 16), ``coverage``,
+``mutants``, ``equiv`` (6 of 6), ``structure``, ``design``, ``crossings``, ``placement``,
+``macros``, ``power``, ``parasitics`` and ``corners`` pass; ``rtl`` is open under its ``tool:``
+row (the same 16 registers, of 5,684). ``slack`` fails 3 of 36 items, the listed miss, smaller
+than in run 56::
+
+    fail setup/func/SS: -0.29377 ns (at least 0), u_core_reset/u_sync/q$_SDFF_PP0_/QN to
+      g_bank[15].u_node_bank/u_sram/u_ram/addr_in[2]; 1023 of 14902 endpoints miss
+    fail output_setup/func/SS: -0.023399 ns (at least 0), u_core_reset/u_sync/q$_SDFF_PP0_/QN
+      to req_ready; 1 of 76 endpoints miss
+    fail setup/func/TT: -0.007939 ns (at least 0), 5 of 14902 endpoints miss
+
+Hold passes at every corner in both modes. The three items are rows of ``signoff/pending``.
+
+When this record was written, ``drc``, ``routing``, ``ir``, ``clocks`` and the remaining checks
+of run 69 had not ended (``drc`` was running, 1 h 9 min into the run), so run 69 has no verdict
+here and no row in ``runs/signoff.csv`` unless a later commit adds them.

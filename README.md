@@ -98,8 +98,13 @@ Open:
   parasitics, against -342.2 ps in run 55). The faults that run 56's sign-off found in the ECO
   machinery (`frozen` list, supplies of put-back fill, grid sources, corner spacing next to the
   ECO route's nets, the gate-level bench's unloaded SRAM words) are mended (commit 6d55b15).
-  Run 69, the sign-off run of run 68's layout (`signoff run ... -D rev=eco1 --record`), had
-  not ended at this commit; its verdict is not in this README unless a later commit adds it.
+  Run 69, the sign-off run of run 68's layout (`signoff run ... -D rev=eco1 --record -j 12`):
+  `frozen`, `grid`, `gatesim` (24 of 24), `electrical` (13 of 13; run 56 had 34 slew pins),
+  `lvs`, `bench`, `coverage`, `mutants`, `equiv` and 11 other checks pass; `rtl` is open on its
+  `tool:` row; `slack` fails 3 of 36 items, the listed miss (setup -293.8 ps at SS, -7.9 ps at
+  TT, -23.4 ps at the `req_ready` output at SS; hold passes), now rows of `signoff/pending`.
+  `drc`, `routing`, `ir`, `clocks` and the rest had not ended at this commit, so the revision
+  has no verdict here (`runs/eco1_timing.rst`). Revision `eco1` is not signed off.
 - Revision `eco2` starts from the routed `eco1` database and was not made on the layout; its
   patches and bench pass in CI.
 - No release is tagged.
