@@ -222,6 +222,8 @@ than in run 56::
 
 Hold passes at every corner in both modes. The three items are rows of ``signoff/pending``.
 
-When this record was written, ``drc``, ``routing``, ``ir``, ``clocks`` and the remaining checks
-of run 69 had not ended (``drc`` was running, 1 h 9 min into the run), so run 69 has no verdict
-here and no row in ``runs/signoff.csv`` unless a later commit adds them.
+Later in the run ``lvs`` (7 of 7), ``clocks`` (16 of 16), ``sdc``, ``constrained``,
+``exceptions``, ``drc`` (3 of 3, on 159 of the die's 792 windows) and ``ir`` (2 of 2) passed.
+When this record was written, ``routing``, ``goals`` and ``record`` had not ended (1 h 25 min
+into the run), so run 69 has no verdict here and no row in ``runs/signoff.csv`` unless a later
+commit adds them.

@@ -103,8 +103,9 @@ Open:
   `lvs`, `bench`, `coverage`, `mutants`, `equiv` and 11 other checks pass; `rtl` is open on its
   `tool:` row; `slack` fails 3 of 36 items, the listed miss (setup -293.8 ps at SS, -7.9 ps at
   TT, -23.4 ps at the `req_ready` output at SS; hold passes), now rows of `signoff/pending`.
-  `drc`, `routing`, `ir`, `clocks` and the rest had not ended at this commit, so the revision
-  has no verdict here (`runs/eco1_timing.rst`). Revision `eco1` is not signed off.
+  `drc` (3 of 3), `clocks` (16 of 16) and `ir` pass as well; `routing`, `goals` and `record`
+  had not ended at this commit, so the revision has no verdict here (`runs/eco1_timing.rst`).
+  Revision `eco1` is not signed off.
 - Revision `eco2` starts from the routed `eco1` database and was not made on the layout; its
   patches and bench pass in CI.
 - No release is tagged.
