@@ -9,6 +9,26 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A layout made by an earlier ECO (eco1, the start of eco2) was written with
+# the dont_touch marks that its repair session put on every kept net (65,340
+# nets in run 68's layout; none in the base's), and a kept net takes no new
+# pin (ODB-0373). They are released here; this revision's repair session sets
+# its own and releases them before it writes.
+set released 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "eco: $released dont_touch marks of the start layout released"
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 

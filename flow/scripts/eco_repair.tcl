@@ -356,6 +356,11 @@ foreach name [lsort [dict keys $changed]] {
   puts $stream $name
 }
 close $stream
+# The kept nets' marks belong to this session; the layout is written without
+# them, so that a later revision's edits can connect to those nets.
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 write_db $output
 estimate_parasitics -placement
 report_corner_slack "eco after placement ($corner)"
