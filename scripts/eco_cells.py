@@ -434,6 +434,19 @@ class Plan:
         # that happens to carry the same function.
         self.start_depth = logic_depth(start)
         self.patched_depth = logic_depth(patched)
+        # A net that reads a new register exists in the start layout only
+        # after a rewire, whatever its signature says elsewhere. A field read
+        # through an exact address decode differs from the old net in a few
+        # random patterns only: run 70's plan took four of eco2's nine read
+        # bits for unchanged, and its layout read DEFAULT_PASS bit 8 as 0.
+        # Such a net matches only a start net after a rewire, or is copied,
+        # and a register pin or port that it reaches is otherwise a point.
+        new_outputs = set()
+        for name, cell in patched.cells.items():
+            if kind(cell["master"]) == "register" and self.start_name(name) is None:
+                new_outputs.update(net for pin, net in cell["pins"].items()
+                                   if cell["directions"].get(pin) == "output")
+        self.reads_new = downstream(patched, new_outputs) | new_outputs
 
     def canonical(self, name):
         for prefix in self.earlier:
@@ -544,6 +557,8 @@ class Plan:
         value = self.patched_values.get(net)
         candidates = [other for other in self.by_value.get(value, []) if other not in self.rewired_region
                       and self.existing(other) is not None]
+        if net in self.reads_new:
+            candidates = []
         # A net after a rewire has its new function in the start layout once
         # the rewires are made. It serves where nothing outside that region
         # does, unless the net sought feeds a rewire, which would close a loop.
@@ -616,7 +631,9 @@ class Plan:
         return None
 
     def same(self, net, start_net):
-        return start_net is not None and self.patched_values.get(net) == self.start_values.get(start_net)
+        if start_net is None or (net in self.reads_new and start_net not in self.rewired_region):
+            return False
+        return self.patched_values.get(net) == self.start_values.get(start_net)
 
     def net_name(self, net):
         name = database_name(f"{self.prefix}_{self.patched.names.get(net, f'net{net}')}")
@@ -668,7 +685,7 @@ class Plan:
     # the start nets of the same module.
     def cover(self, net, cell_name):
         value = self.patched_values[net]
-        if not informative(value):
+        if not informative(value) or net in self.reads_new:
             return False
         scope = cell_name.split("/", 1)[0] + "/" if "/" in cell_name else ""
         pool = self.pools.get(scope)
