@@ -226,4 +226,32 @@ Later in the run ``lvs`` (7 of 7), ``clocks`` (16 of 16), ``sdc``, ``constrained
 ``exceptions``, ``drc`` (3 of 3, on 159 of the die's 792 windows) and ``ir`` (2 of 2) passed.
 When this record was written, ``routing``, ``goals`` and ``record`` had not ended (1 h 25 min
 into the run), so run 69 has no verdict here and no row in ``runs/signoff.csv`` unless a later
-commit adds them.
+commit adds them; run 71 below is the whole run.
+
+Run 71: whole sign-off of eco1 on run 68's layout
+-------------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco1 --record -j 7`` at commit 6d65ecc on the
+same layout as run 69 (run 68's), beside the first eco2 ECO and its stopped sign-off (run 72,
+``eco2.rst``); 93 min. It ran to the end::
+
+    SIGNOFF OPEN teulon_urpf-eco1 (not signed off): 28 passed; open: rtl, slack;
+    not applicable: antenna, levels, faults, record
+
+The verdict lines are in ``signoff_run71_eco1.txt``. Every check that run 69 had ended gives
+the same result and figures, among them ``slack`` (33 of 36: setup -293.8 ps at SS on 1,023 of
+14,902 endpoints, -7.9 ps at TT on 5, -23.4 ps at ``req_ready``; hold +1.4 ps at FF) and
+``rtl`` (the same 16 ``lookup_ctx`` registers, of 5,684). ``routing`` passed 6 of 6 and
+``goals`` 7 of 7, and the record wrote the revision's 25 figures to ``signoff.csv`` for the
+first time (``record`` N/A). Among them, from the bench on the revision's RTL: IPv4 2.69 and
+IPv6 5.38 cycles per pair with table writes interleaved (1,638 writes, 1.26 cycles of wait on
+average), the longest write wait 10 cycles (the limit of the update yield is 16), and 1.79 and
+3.57 cycles per pair scaled to 12 slots; 55,082 synthesized cells, 8,260.3 um2 of cell area,
+938,702 um of wire and 118.2 mW.
+
+Own checks on run 68's layout (``build/signoff-own``): ``scripts/scan_shift.sh`` shifted all 16
+chains (5,911 flops, chain 9 now 395 long, every SRAM word kept); ``scripts/vt_mix.py`` 19.53%
+SLVT of 62,567 cells; ``scripts/reset_xcheck.sh`` found every control output known for 200
+cycles after reset. Floorplan, IR tile and clock report were not run again on the revision,
+whose outline, grid and clock tree are frozen and judged by sign-off's ``frozen``, ``grid``,
+``ir`` and ``clocks``.

@@ -21,3 +21,28 @@ teulon_urpf-base,setup_slack_ns,0.005123
 teulon_urpf-base,synth_cells,54847
 teulon_urpf-base,timed_endpoints,29920
 teulon_urpf-base,wire_length_um,933105
+teulon_urpf-eco1,bench_cycles,21162
+teulon_urpf-eco1,bench_ipv4_cycles_per_pair,2.69
+teulon_urpf-eco1,bench_ipv4_cycles_per_pair_with_writes,2.69
+teulon_urpf-eco1,bench_ipv4_pair_latency_cycles,30
+teulon_urpf-eco1,bench_ipv6_cycles_per_pair,5.36
+teulon_urpf-eco1,bench_ipv6_cycles_per_pair_with_writes,5.38
+teulon_urpf-eco1,bench_ipv6_pair_latency_cycles,58
+teulon_urpf-eco1,bench_slots,8
+teulon_urpf-eco1,bench_trie_step_cycles,4
+teulon_urpf-eco1,bench_write_wait_max_cycles,10
+teulon_urpf-eco1,cell_area_um2,8260.3
+teulon_urpf-eco1,core_area_um2,75218
+teulon_urpf-eco1,die_area_um2,77639.9
+teulon_urpf-eco1,excepted_endpoints,3384
+teulon_urpf-eco1,exceptions,16
+teulon_urpf-eco1,hold_slack_ns,0.001367
+teulon_urpf-eco1,ipv4_cycles_per_pair_at_12_slots,1.79333
+teulon_urpf-eco1,ipv6_cycles_per_pair_at_12_slots,3.57333
+teulon_urpf-eco1,max_delays_ns,1
+teulon_urpf-eco1,period_ns,1
+teulon_urpf-eco1,power_mw,118.229
+teulon_urpf-eco1,setup_slack_ns,-0.293771
+teulon_urpf-eco1,synth_cells,55082
+teulon_urpf-eco1,timed_endpoints,29936
+teulon_urpf-eco1,wire_length_um,938702
