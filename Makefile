@@ -47,11 +47,12 @@ signoff:
 
 # The rtl check on the synthesized netlist, read from the floorplan database,
 # which stands in for the rtl check of the final netlist (signoff/pending).
+# A revision's netlist is judged against its own patched RTL (REV=eco1).
 rtl-synth: $(FLOW_BUILD)/floorplan/teulon_urpf.odb
 	mkdir -p build/floorplan/synth build/floorplan/final
 	ln -sfn ../../$(REV)/synth/teulon_urpf.v build/floorplan/synth/teulon_urpf.v
 	ln -sfn ../../$(REV)/floorplan/teulon_urpf.odb build/floorplan/final/teulon_urpf.odb
-	signoff run $(SIGNOFF_CONFIG) -D rev=floorplan --only lock,design,rtl --out build/signoff/rtl-synth -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -D rev=floorplan -D design=$(DESIGN_JSON) --only lock,design,rtl --out build/signoff/rtl-synth-$(REV) -j $(NUM_CORES)
 
 clean:
 	rm -rf build/$(REV) build/signoff

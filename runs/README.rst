@@ -74,6 +74,9 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 67   813de0a  8, 10  whole flow    5.1       -         1.3            0         0    -           signoff_closure.rst
 68   ba27d63  8      eco1 ECO      -325.2    -129,191  -30.1          -         0    -           eco1_timing.rst
 69   ba27d63  12     eco1 sign-off -293.8    -         pass           -         -    -           eco1_timing.rst
+70   6d65ecc  8      eco2 ECO      -342.2    -147,491  -30.1          -         0    -           eco2.rst
+71   6d65ecc  7      eco1 sign-off -293.8    -         1.4            -         -    -           eco1_timing.rst
+72   6060576  7      eco2 sign-off -         -         -              -         -    -           eco2.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -206,3 +209,9 @@ Run 68 is revision ``eco1`` made on run 67's layout; its timing is at placement 
 after the ECO's repair, and its DRC count is the ECO route's.
 Run 69 is the sign-off run of run 68's layout; its slack figures are sign-off's, and its
 verdict was not read when it was recorded (``eco1_timing.rst``).
+Run 70 is revision ``eco2`` made on run 68's layout; its timing is at placement parasitics
+after the ECO's repair, and its DRC count is the ECO route's. Its layout reads the new flag
+wrong, and run 72, its sign-off, was stopped once ``equiv`` and ``gatesim`` had found that
+(``eco2.rst``). Run 71 is the whole sign-off run of run 68's layout (``eco1``), with a verdict
+and a record row.
+

@@ -43,6 +43,7 @@ for rev in $REVISIONS; do
     signoff run signoff/teulon_urpf.toml -D rev="$rev" --record -j "$NUM_CORES" || verdict=1
   fi
   own "scan_shift_$rev" make -s scan-shift REV="$rev" NUM_CORES="$NUM_CORES"
+  own "rtl_synth_$rev" make -s rtl-synth REV="$rev" NUM_CORES="$NUM_CORES"
 done
 
 own floorplan python3 scripts/check_floorplan.py build/base/place/teulon_urpf.odb
@@ -50,7 +51,6 @@ own vt_mix python3 scripts/vt_mix.py build/base/final/teulon_urpf.v
 own xcheck scripts/reset_xcheck.sh build/base/final/teulon_urpf.v "$log/xcheck"
 own clock_report make -s clock-report NUM_CORES="$NUM_CORES"
 own ir_tile make -s ir-tile NUM_CORES="$NUM_CORES"
-own rtl_synth make -s rtl-synth NUM_CORES="$NUM_CORES"
 
 echo "own checks: $failed failed"
 [ "$verdict" -eq 0 ] && [ "$failed" -eq 0 ]
