@@ -1,0 +1,110 @@
+Revision eco2: the ECO on the routed eco1 layout and its sign-off (runs 70 to 72)
+=================================================================================
+
+Revision ``eco2`` adds the default-route telemetry (interface specification, Revisions) to
+``eco1``. It is made by the same scripted ECO stage (``flow/eco.mk``) on the routed layout of
+run 68, the layout that run 71 signs off as ``eco1``.
+
+Run 70: eco2 made by script on run 68's layout
+----------------------------------------------
+
+``make REV=eco2 NUM_CORES=8 eco-final`` at commit 6d65ecc, then ``python3
+scripts/frozen_except.py eco2`` (commit 6060576) and ``make REV=eco2 views``. Its layout is
+functionally wrong (run 72) and was replaced by run 73's.
+
+The first try at commit 1f6bab2 stopped in the apply session with ``ODB-0373 Attempt to
+connect iterm to dont_touch net crossing_rst``: run 68's layout had been written with the
+dont_touch marks that eco1's repair session puts on every kept net (65,340 of 65,501 nets;
+the base layout of run 67 has none, read by a short ``isDoNotTouch`` count on both
+databases). Commit 6d65ecc releases such marks when the apply session reads its start
+layout, and makes the repair session write its layout without its own marks. eco1's edits
+are unchanged by the first part, since its start has no marks; the second part changes only
+the marks in eco1's repaired database, and run 68 was not made again.
+
+Figures of the stage (logs in ``build/eco2/eco``):
+
+- plan: 15 changed points (``cross_error`` and five bits of ``cross_rdata`` in
+  ``u_core_regs``, and the nine new registers ``default_pass_count[7:0]`` and
+  ``default_pass_seen``), 123 new cells, 114 logic and 9 registers;
+- apply: 123 cells added, 40 start cells removed without a load; each new register joins an
+  existing ``clk`` leaf (``clknet_leaf_6``, ``_24`` and ``_25`` of ``clk_regs``, 0.8 to
+  10.1 um from its logic) and is inserted into scan chain 9 or 13 next to a flop of the same
+  leaf; 200 nets to route again;
+- repair at SS: one inverter for a far input (``core_rst``), no tree buffer; setup at SS on
+  placement parasitics -342.2 ps before and after, which is eco1's listed miss (worst path
+  from ``u_core_reset/u_sync/q`` into the update port's ``write_pending``), not a path of
+  the new logic; at FF no hold buffer, hold -30.1 ps on start nets at placement parasitics,
+  as in run 68;
+- ECO route in the whole database: 41 min 32 s on 8 threads, passes 907, 99, 77 and 0
+  violations, peak 34.3 GB; antenna check 0 nets and 0 pins;
+- count against the start layout (``scripts/eco_cells.py count``): ``eco cells PASS: 124
+  cells added or moved, at most 300`` (124 added, 40 removed, none resized or moved; 379
+  fill cells added, 573 removed);
+- ``scripts/frozen_except.py eco2``: 49 changes (the 40 removed cells and the 9 new
+  registers) in the ``[frozen]`` table of ``signoff/rev_eco2.toml``;
+- the ECO's own timing session (partly annotated, as in run 68): setup -200.5 ps at SS on
+  eco1's paths into ``write_pending``; hold +2.7 ps at FF; the new logic's worst hold path
+  (``default_pass_seen`` to the next flop of its scan chain) +12.9 ps at FF;
+- 71 min 50 s in all.
+
+Run 72: sign-off of run 70's layout, stopped
+--------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco2 --record -j 7`` at commit 6060576, beside
+run 71. It was stopped by hand 20 minutes in, after two checks had failed on a fault of the
+layout itself, so it has no verdict and no row in ``runs/signoff.csv``. The checks that had
+ended: ``lock``, ``rebuilt``, ``size``, ``structure``, ``design``, ``crossings``, ``bench`` (16
+of 16), ``coverage``, ``frozen`` (9 of 9), ``grid`` (7 of 7), ``placement``, ``macros`` and
+``mutants`` passed; two failed::
+
+    FAIL  equiv        5 of 6 items passed
+          fail registers: 9 of 5912 registers' next states differ from the synthesised
+          netlist: u_core_regs.cross_rdata[8], u_core_regs.cross_rdata[0],
+          u_core_regs.cross_rdata[1], u_core_regs.cross_rdata[2], u_core_regs.cross_rdata[3]
+          and 4 more
+    FAIL  gatesim      23 of 24 items passed
+          fail final/test=default_pass+update_yield+scan_reset: fails from seed1, seed2,
+          seed3, ones: BENCH FAIL: DEFAULT_PASS after four default passes reads 00000004,
+          expected 00000104
+
+The plan (``scripts/eco_cells.py plan``) had taken ``cross_rdata[1]``, ``[6]``, ``[7]`` and
+``[8]`` for unchanged. It matches nets by their signatures on random register and port
+values, and the new read bits differ from the old ones only when the 12-bit
+``cross_address`` equals 0x018 and the new field's bit is 1, which the random patterns hit
+a few times at most; for four of the nine bits they hit no difference, so the flag (bit 8)
+and three count bits kept the start layout's read logic. The bench's gate-level run on the
+final netlist found it, and so did ``equiv``. Commit 10df0f5 lets a net that reads a new
+register match only a start net after a rewire (or none, so that it is copied); with it
+eco2's plan has 19 points and 148 cells, and eco1's plan is the same file, byte for byte,
+as run 68's. A changed function that reads no new register and differs only under a rare
+decode can still be taken for unchanged by the plan; sign-off's ``equiv`` and the gate-level
+bench are what finds such a miss.
+
+The ``equiv`` run also noted that the eight count registers of the final netlist
+(``eco2_u_core_regs.default_pass_count[...]``) had no partner in the synthesized netlist;
+eco1's four new registers, named the same way, were paired in run 71.
+
+Run 73: eco2 made again with the mended plan
+--------------------------------------------
+
+``make REV=eco2 NUM_CORES=8 eco-final`` at commit 10df0f5 on run 68's layout (the apply and
+repair sessions first, then, once run 71 had ended and freed its memory, the ECO route and
+the final files), then ``python3 scripts/frozen_except.py eco2`` (commit ede82b6) and ``make
+REV=eco2 views``.
+
+- plan: 19 points (``cross_error``, all nine read bits ``cross_rdata[8:0]`` and the nine new
+  registers), 148 new cells, 139 logic and 9 registers;
+- apply: 148 cells added, 72 start cells removed without a load; the new registers join
+  ``clk`` leaves 6, 24 and 25 of ``clk_regs`` (0.1 to 4.5 um from their logic), two in scan
+  chain 9 and seven in chain 13; 227 nets to route again;
+- repair at SS: two inverters for far inputs, no tree buffer; setup on placement parasitics
+  -341.0 ps, eco1's listed miss, before and after; at FF no hold buffer, hold -30.1 ps on start
+  nets at placement parasitics, as in runs 68 and 70;
+- ECO route in the whole database: 46 min 13 s on 8 threads, passes 902, 145, 110, 7 and 0
+  violations, peak 33.8 GB;
+- count against the start layout: ``eco cells PASS: 150 cells added or moved, at most 300``
+  (150 added, 72 removed, none resized or moved; 636 fill cells added, 682 removed);
+- ``scripts/frozen_except.py eco2``: 81 changes (72 removed cells, 9 new registers);
+- the ECO's own timing session (partly annotated): setup -194.9 ps at SS on eco1's paths,
+  hold +1.6 ps at FF;
+- 11 min for the apply and repair and 71 min for the rest.
