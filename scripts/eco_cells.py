@@ -306,12 +306,53 @@ def seed_value(label):
     return value
 
 
-def simulate(flat, functions, overrides=None, canonical=None):
-    """Signature of every net on random register, port and macro values."""
+BUS_BIT = re.compile(r"^(.*)\[(\d+)\](\$\S*)?$")
+_word_bits = {}
+
+
+def word_value(label, pin=None):
+    """Bit of a bus that holds small integer words, or None for a lone bit.
+
+    Each bus of registers or input ports takes one word in each pattern:
+    below 64 in half the patterns, any 32-bit value in the rest. An equal
+    compare of a bus with a small constant (an address, a state) is then
+    true in about one pattern in 130 instead of hardly ever. A register's
+    QN is the inverse of its state.
+    """
+    match = BUS_BIT.match(label)
+    if match is None:
+        return None
+    bus, bit = match.group(1), int(match.group(2))
+    key = (bus, bit)
+    if key not in _word_bits:
+        import hashlib
+        import random
+        generator = random.Random(hashlib.sha256(("word " + bus).encode()).digest())
+        words = [generator.randrange(64) if index % 2 == 0 else generator.getrandbits(32)
+                 for index in range(SIGNATURE_BITS)]
+        _word_bits[key] = int("".join("1" if (word >> bit) & 1 else "0" for word in reversed(words)), 2)
+    value = _word_bits[key]
+    return value ^ MASK if pin == "QN" else value
+
+
+def simulate(flat, functions, overrides=None, canonical=None, words=False):
+    """Signature of every net on random register, port and macro values.
+
+    With words, the registers and input ports of a bus take small integer
+    words (word_value) and lone bits stay random.
+    """
+    def seed(label, pin=None):
+        if words:
+            value = word_value(label, pin)
+            if value is not None:
+                return value
+        return seed_value(f"{label} {pin}" if pin is not None else label)
+
     values = {0: 0, 1: MASK, 2: 0}
     for name, (direction, net) in flat.ports.items():
         if direction == "input":
-            values[net] = seed_value("port " + name)
+            values[net] = seed_value("port " + name) if not words else seed(name) if BUS_BIT.match(name) \
+                else seed_value("port " + name)
     compiled = {}
     waiting = {}
     ready = {}
@@ -321,7 +362,10 @@ def simulate(flat, functions, overrides=None, canonical=None):
         if cell_kind in ("register", "macro", "gate"):
             label = canonical(name) if canonical else name
             for pin in outputs:
-                values[cell["pins"][pin]] = seed_value(f"{label} {pin}")
+                if words and cell_kind == "register" and pin in ("Q", "QN"):
+                    values[cell["pins"][pin]] = seed(label, pin)
+                else:
+                    values[cell["pins"][pin]] = seed_value(f"{label} {pin}")
             continue
         if cell_kind == "tie":
             for pin in outputs:
@@ -399,9 +443,17 @@ class Plan:
         self.functions = library_functions(work)
         self.base_values = simulate(base, self.functions)
         self.patched_values = simulate(patched, self.functions)
+        # A second signature on word values confirms each match (lookup,
+        # same, cover). Random bits hardly ever make a 12-bit address equal
+        # 0x018: run 73's plan took eco2's count clear (a write to that
+        # address) for absent and fed the count's reset term from a start
+        # net that carries the core reset alone, so the count never cleared.
+        self.patched_words = simulate(patched, self.functions, words=True)
 
         self.rewires = self.rectify()
         self.start_values = self.simulate_start()
+        overrides = {key: self.patched_words[net] for key, net in self.rewires.items()}
+        self.start_words = simulate(start, self.functions, overrides, self.canonical, words=True)
 
         outputs = set()
         for name, pin in self.rewires:
@@ -567,7 +619,8 @@ class Plan:
                       and self.existing(other) is not None]
             candidates = [other for other in region if self.loop_free(net, other)]
         limit = (self.patched_depth.get(net) or 0) + DEPTH_MARGIN
-        candidates = [other for other in candidates if (self.start_depth.get(other) or 0) <= limit]
+        candidates = [other for other in candidates if (self.start_depth.get(other) or 0) <= limit
+                      and self.start_words.get(other) == self.patched_words.get(net)]
         same = self.start_net_names.get(self.patched.names.get(net))
         if same in candidates:
             found = same
@@ -633,7 +686,8 @@ class Plan:
     def same(self, net, start_net):
         if start_net is None or (net in self.reads_new and start_net not in self.rewired_region):
             return False
-        return self.patched_values.get(net) == self.start_values.get(start_net)
+        return self.patched_values.get(net) == self.start_values.get(start_net) \
+            and self.patched_words.get(net) == self.start_words.get(start_net)
 
     def net_name(self, net):
         name = database_name(f"{self.prefix}_{self.patched.names.get(net, f'net{net}')}")
@@ -712,6 +766,12 @@ class Plan:
                 chosen.append(other)
                 covered |= part
             if covered == target and len(chosen) >= 2:
+                words = 0 if gate == "OR" else MASK
+                for other in chosen:
+                    part = self.start_words.get(other, 0)
+                    words = words | part if gate == "OR" else words & part
+                if words != self.patched_words.get(net):
+                    continue
                 self.tree(gate, [self.existing(other) for other in chosen], self.new_nets[net])
                 return True
         return False
