@@ -77,6 +77,8 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 70   6d65ecc  8      eco2 ECO      -342.2    -147,491  -30.1          -         0    -           eco2.rst
 71   6d65ecc  7      eco1 sign-off -293.8    -         1.4            -         -    -           eco1_timing.rst
 72   6060576  7      eco2 sign-off -         -         -              -         -    -           eco2.rst
+73   10df0f5  8      eco2 ECO      -341.0    -146,207  -30.1          -         0    -           eco2.rst
+74   ede82b6  12     eco2 sign-off -         -         -              -         -    -           eco2.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -214,4 +216,7 @@ after the ECO's repair, and its DRC count is the ECO route's. Its layout reads t
 wrong, and run 72, its sign-off, was stopped once ``equiv`` and ``gatesim`` had found that
 (``eco2.rst``). Run 71 is the whole sign-off run of run 68's layout (``eco1``), with a verdict
 and a record row.
+Run 73 is eco2 made again with the plan mended for run 72's fault; run 74, its sign-off, was
+stopped when ``gatesim`` and ``equiv`` found a second fault of the plan (the count's clear),
+and run 75 makes eco2 a third time (``eco2.rst``).
 

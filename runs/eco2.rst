@@ -108,3 +108,39 @@ REV=eco2 views``.
 - the ECO's own timing session (partly annotated): setup -194.9 ps at SS on eco1's paths,
   hold +1.6 ps at FF;
 - 11 min for the apply and repair and 71 min for the rest.
+
+Run 74: sign-off of run 73's layout, stopped
+--------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco2 --record -j 12`` at commit ede82b6, stopped
+by hand 26 minutes in, once two checks had failed on a fault of the layout; no verdict and no
+row in ``runs/signoff.csv``. ``lock``, ``rebuilt``, ``size``, ``structure``, ``design``,
+``bench`` (16 of 16), ``coverage``, ``frozen`` (9 of 9), ``mutants`` and ``crossings`` had
+passed. The flag now read right (the fault of run 72 is gone), but::
+
+    FAIL  gatesim      23 of 24 items passed
+          fail final/test=default_pass+update_yield+scan_reset: fails from seed1, seed2,
+          seed3, ones: BENCH FAIL: DEFAULT_PASS after a clear reads 00000004, expected
+          00000000
+    FAIL  equiv        5 of 6 items passed
+          fail registers: 8 of 5912 registers' next states differ from the synthesised
+          netlist: u_core_regs.cross_rdata[0], u_core_regs.cross_rdata[1], ... and 3 more
+          note: 8 registers of the synthesised netlist have no partner:
+          u_core_regs.default_pass_count[0], ... and 3 more
+
+``rtl`` was open with 23 of 5,686 registers, the 16 ``lookup_ctx`` registers of the
+``tool:`` row and, by the same fault, the count registers.
+
+The count's next state takes the clear (a write to address 0x018) together with the core
+reset. Random register bits make the 12-bit ``cross_address`` equal 0x018 hardly ever, so in
+the plan's signatures the term "core reset or clear" equalled the core reset alone, and the
+plan fed the count from a start net in ``g_bank[0].u_node_bank`` that carries only the
+reset: the count never cleared on a write. Commit 27038ea adds a second signature in which each
+bus of registers and input ports holds a small integer word (below 64 in half the patterns),
+and every match of the plan must agree on it as well. eco1's plan is unchanged byte for byte
+with it; eco2's plan now builds the clear term with one more gate (149 cells).
+
+Run 75: eco2 made a third time
+------------------------------
+
+``make REV=eco2 NUM_CORES=8 eco-final`` at commit 27038ea on run 68's layout.

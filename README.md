@@ -22,16 +22,16 @@ saturating count of default-route passes at APB address 0x018) is a scripted ECO
 
 | Target | Limit | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open `bench`, `coverage`, `mutants`, `gatesim` (the `res_valid` erratum) and `rtl` (`tool:` row) (run 66, 813de0a) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (listed miss) (run 71, 6d65ecc) | run 74 (`-D rev=eco2 --record -j 12`) had not ended at this commit |
-| Setup at SS | WNS >= 0 | +5.1 ps (run 66) | -293.8 ps on 1,023 of 14,902 endpoints; -7.9 ps at TT; -23.4 ps at `req_ready` (run 71) | run 74 not ended |
-| Hold at FF | WNS >= 0 | +1.6 ps (run 66) | +1.4 ps (run 71) | run 74 not ended |
-| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 84 removed, none moved (run 68) | 150 added, 72 removed, none moved (run 73) |
-| Lookups with table writes interleaved, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36 without writes; 1.79 and 3.57 scaled (run 66) | 2.69 and 5.38 with 1,638 writes (run 71) | run 74 not ended |
-| Longest table-write wait | 16 cycles (update yield) | granted at once | 10 cycles (run 71) | run 74 not ended |
-| `drc`, `lvs`, `routing`, `electrical`, `clocks`, `ir` | pass | pass (run 66) | pass (run 71) | run 74 not ended |
-| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 (run 66) | 19.53% of 62,567 (run 71) | 19.53% of 62,651 (run 70's layout; run 73's not read at this commit) |
-| Scan shift through every chain | 16 chains | 5,907 flops, longest 392 (run 66) | 5,911 flops, longest 395 (run 71) | run 73's layout not read at this commit |
-| Four-state reset | no control output unknown | passes (run 66) | passes (run 71) | run 73's layout not read at this commit |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open `bench`, `coverage`, `mutants`, `gatesim` (the `res_valid` erratum) and `rtl` (`tool:` row) (run 66, 813de0a) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (listed miss) (run 71, 6d65ecc) | no verdict: run 75 makes the layout a third time (runs 72 and 74 stopped on faults of the ECO plan) |
+| Setup at SS | WNS >= 0 | +5.1 ps (run 66) | -293.8 ps on 1,023 of 14,902 endpoints; -7.9 ps at TT; -23.4 ps at `req_ready` (run 71) | - |
+| Hold at FF | WNS >= 0 | +1.6 ps (run 66) | +1.4 ps (run 71) | - |
+| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 84 removed, none moved (run 68) | 150 added, 72 removed, none moved (run 73, the layout that run 74 found faulty) |
+| Lookups with table writes interleaved, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36 without writes; 1.79 and 3.57 scaled (run 66) | 2.69 and 5.38 with 1,638 writes (run 71) | - |
+| Longest table-write wait | 16 cycles (update yield) | granted at once | 10 cycles (run 71) | - |
+| `drc`, `lvs`, `routing`, `electrical`, `clocks`, `ir` | pass | pass (run 66) | pass (run 71) | - |
+| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 (run 66) | 19.53% of 62,567 (run 71) | 19.52% of 62,645 (run 73) |
+| Scan shift through every chain | 16 chains | 5,907 flops, longest 392 (run 66) | 5,911 flops, longest 395 (run 71) | 5,920 flops, longest 398 (run 73) |
+| Four-state reset | no control output unknown | passes (run 66) | passes (run 71) | passes (run 73) |
 
 The own checks of a revision (Vt mix, scan shift, four-state reset) ran on its final layout
 with its sign-off run; floorplan, clock report and densest-tile drop belong to the base's
@@ -84,9 +84,11 @@ in `runs/README.rst`.
   and `slack`, the listed miss of the update yield (-293.8 ps at SS, -7.9 ps at TT, -23.4 ps
   at `req_ready`; three rows of `signoff/pending`, `runs/eco1_timing.rst`).
 - `eco2`: the first layout (run 70) read the new flag wrong, since the ECO plan took four of
-  the new read bits for unchanged; sign-off's `equiv` and the gate-level bench found it (run
-  72, stopped). The plan was mended (commit 10df0f5) and eco2 made again on run 68's layout
-  (run 73: 150 cells added, 72 removed). Its sign-off run, run 74, had not ended at this commit.
+  the new read bits for unchanged, and the second (run 73) never cleared the count on a write,
+  since the plan took the count's clear for absent; sign-off's `equiv` and the gate-level bench
+  found both (runs 72 and 74, each stopped once they had failed). Each time the plan's
+  matching was mended at its cause (commits 10df0f5 and 27038ea; eco1's plan stays the same
+  file). Run 75 makes the layout a third time with the mended plan; it had not ended at this commit, and `eco2` has no sign-off run with a verdict.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
@@ -139,7 +141,7 @@ Open:
   74). On this machine the chain adds up to about 11 hours (the base to GDS 4 h 33 min in run
   67, each ECO 70 to 85 min in runs 68 and 73, each sign-off run 90 min or more in run 71),
   against the six-hour aim.
-- No release is tagged.
+- No release is tagged: `eco2` has no recorded sign-off run.
 
 ## Layout of the repository
 
