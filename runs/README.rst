@@ -79,6 +79,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 72   6060576  7      eco2 sign-off -         -         -              -         -    -           eco2.rst
 73   10df0f5  8      eco2 ECO      -341.0    -146,207  -30.1          -         0    -           eco2.rst
 74   ede82b6  12     eco2 sign-off -         -         -              -         -    -           eco2.rst
+75   27038ea  8      eco2 ECO      -347.9    -153,621  -30.1          -         0    -           eco2.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,

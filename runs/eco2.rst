@@ -144,3 +144,15 @@ Run 75: eco2 made a third time
 ------------------------------
 
 ``make REV=eco2 NUM_CORES=8 eco-final`` at commit 27038ea on run 68's layout.
+The plan has 19 points and 149 cells (140 logic, 9 registers); the apply added 149 cells and
+removed 72, put the new registers on ``clk`` leaves 6, 24 and 25 of ``clk_regs``, six in scan
+chain 9 and three in chain 13 (chains of 401 and 394 flops), and left 224 nets to route again.
+The repair at SS added three inverters for far inputs and no tree buffer; setup on placement
+parasitics -347.9 ps, from the core reset synchronizer to the result fetch's mask gate (eco1's
+listed miss; the new clear term loads the synchronizer's net too), while the new read logic's
+worst path had +40.2 ps; no hold buffer at FF. The ECO route took 43 min 4 s on 8 threads
+(passes 961, 118, 101 and 0 violations, peak 33.6 GB). The count passed: ``eco cells PASS: 152
+cells added or moved, at most 300`` (152 added, 72 removed, none resized or moved; 653 fill
+cells added, 688 removed). ``scripts/frozen_except.py eco2`` wrote the same 81 changes as for
+run 73. The layout was not signed off in this run's session: its own checks, views and
+``signoff run ... -D rev=eco2 --record`` come next.

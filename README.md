@@ -22,16 +22,16 @@ saturating count of default-route passes at APB address 0x018) is a scripted ECO
 
 | Target | Limit | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open `bench`, `coverage`, `mutants`, `gatesim` (the `res_valid` erratum) and `rtl` (`tool:` row) (run 66, 813de0a) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (listed miss) (run 71, 6d65ecc) | no verdict: run 75 makes the layout a third time (runs 72 and 74 stopped on faults of the ECO plan) |
-| Setup at SS | WNS >= 0 | +5.1 ps (run 66) | -293.8 ps on 1,023 of 14,902 endpoints; -7.9 ps at TT; -23.4 ps at `req_ready` (run 71) | - |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open `bench`, `coverage`, `mutants`, `gatesim` (the `res_valid` erratum) and `rtl` (`tool:` row) (run 66, 813de0a) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (listed miss) (run 71, 6d65ecc) | no verdict yet: runs 72 and 74 stopped on faults of the ECO plan; run 75's layout not signed off |
+| Setup at SS | WNS >= 0 | +5.1 ps (run 66) | -293.8 ps on 1,023 of 14,902 endpoints; -7.9 ps at TT; -23.4 ps at `req_ready` (run 71) | -347.9 ps at placement parasitics after the ECO's repair, eco1's miss (run 75); not signed off |
 | Hold at FF | WNS >= 0 | +1.6 ps (run 66) | +1.4 ps (run 71) | - |
-| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 84 removed, none moved (run 68) | 150 added, 72 removed, none moved (run 73, the layout that run 74 found faulty) |
+| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 84 removed, none moved (run 68) | 152 added, 72 removed, none moved (run 75) |
 | Lookups with table writes interleaved, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36 without writes; 1.79 and 3.57 scaled (run 66) | 2.69 and 5.38 with 1,638 writes (run 71) | - |
 | Longest table-write wait | 16 cycles (update yield) | granted at once | 10 cycles (run 71) | - |
-| `drc`, `lvs`, `routing`, `electrical`, `clocks`, `ir` | pass | pass (run 66) | pass (run 71) | - |
-| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 (run 66) | 19.53% of 62,567 (run 71) | 19.52% of 62,645 (run 73) |
-| Scan shift through every chain | 16 chains | 5,907 flops, longest 392 (run 66) | 5,911 flops, longest 395 (run 71) | 5,920 flops, longest 398 (run 73) |
-| Four-state reset | no control output unknown | passes (run 66) | passes (run 71) | passes (run 73) |
+| `drc`, `lvs`, `routing`, `electrical`, `clocks`, `ir` | pass | pass (run 66) | pass (run 71) | -; the ECO route ended with 0 violations (run 75) |
+| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 (run 66) | 19.53% of 62,567 (run 71) | - (run 75's layout not read) |
+| Scan shift through every chain | 16 chains | 5,907 flops, longest 392 (run 66) | 5,911 flops, longest 395 (run 71) | - (run 75's layout not shifted; its chains hold 5,920 flops, longest 401) |
+| Four-state reset | no control output unknown | passes (run 66) | passes (run 71) | - (run 75's layout not read) |
 
 The own checks of a revision (Vt mix, scan shift, four-state reset) ran on its final layout
 with its sign-off run; floorplan, clock report and densest-tile drop belong to the base's
@@ -88,7 +88,7 @@ in `runs/README.rst`.
   since the plan took the count's clear for absent; sign-off's `equiv` and the gate-level bench
   found both (runs 72 and 74, each stopped once they had failed). Each time the plan's
   matching was mended at its cause (commits 10df0f5 and 27038ea; eco1's plan stays the same
-  file). Run 75 makes the layout a third time with the mended plan; it had not ended at this commit, and `eco2` has no sign-off run with a verdict.
+  file). Run 75 made it a third time with the mended plan (152 cells added, 72 removed, ECO route clean); that layout has no sign-off run, own checks or views yet, and `eco2` is not signed off.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
@@ -103,12 +103,14 @@ Closed:
   `coverage`, `mutants`, `gatesim` (24 of 24), `equiv`, `frozen`, `drc`, `lvs`, `routing`,
   `electrical`, `clocks` and `ir`.
 - Both ECOs are made by script on the routed layout before them, within 300 cells, with their
-  new registers on existing clock leaves and scan chains, and the scan shift passes through
-  every chain of each revision.
+  new registers on existing clock leaves and scan chains (runs 68 and 75); the scan shift
+  passes through every chain of `eco1` (run 71) and of `eco2`'s run 73 layout, and was not run
+  on run 75's.
 - Own checks on run 65's layout: floorplan, Vt mix, four-state reset, scan shift through all
   16 chains, the clock report (port registers and every SRAM clock pin inside the
   specification's window) and the densest tile's static drop.
-- Hand-off views of each revision (`make views`, `make REV=eco1 views`): GDS, LEF abstract,
+- Hand-off views of `base` and `eco1` (`make views`, `make REV=eco1 views`; those of `eco2`
+  were not built on run 75's layout): GDS, LEF abstract,
   Liberty at SS, TT and FF (one session a corner, from constraints without a driving cell),
   final netlist, SPEF and the SDC of each mode.
 - Detailed routing takes 1 h 17 min on 10 threads (run 65), inside the two-hour aim, and the
@@ -135,10 +137,10 @@ Open:
   is built again (specification, Clock trees).
 - The ECO plan matches nets by random signatures; a changed function that reads no new
   register and differs only under a rare decode can still be taken for unchanged, and only
-  sign-off's `equiv` and the gate-level bench find it (run 72).
+  sign-off's `equiv` and the gate-level bench find it (runs 72 and 74).
 - `make signoff` (all three revisions in one run from an empty build folder) has not been run
   end to end: the revisions' layouts and sign-off runs were made stage by stage (runs 65 to
-  74). On this machine the chain adds up to about 11 hours (the base to GDS 4 h 33 min in run
+  75). On this machine the chain adds up to about 11 hours (the base to GDS 4 h 33 min in run
   67, each ECO 70 to 85 min in runs 68 and 73, each sign-off run 90 min or more in run 71),
   against the six-hour aim.
 - No release is tagged: `eco2` has no recorded sign-off run.
