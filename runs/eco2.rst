@@ -154,5 +154,6 @@ worst path had +40.2 ps; no hold buffer at FF. The ECO route took 43 min 4 s on 
 (passes 961, 118, 101 and 0 violations, peak 33.6 GB). The count passed: ``eco cells PASS: 152
 cells added or moved, at most 300`` (152 added, 72 removed, none resized or moved; 653 fill
 cells added, 688 removed). ``scripts/frozen_except.py eco2`` wrote the same 81 changes as for
-run 73. The layout was not signed off in this run's session: its own checks, views and
-``signoff run ... -D rev=eco2 --record`` come next.
+run 73. The ECO's own timing session (partly annotated, as in runs 68 and 70) read setup
+-198.4 ps at SS on eco1's paths and hold +1.3 ps at FF; 76 min 30 s in all. The layout was
+not signed off: its own checks, views and ``signoff run ... -D rev=eco2 --record`` come next.
