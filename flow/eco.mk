@@ -9,12 +9,17 @@ ECO_BASE_NETLIST_eco2 := build/eco1/synth/teulon_urpf.v
 ECO_CHAINS_eco1 := build/base/cts/scan_chains.txt
 ECO_CHAINS_eco2 := build/eco1/cts/scan_chains.txt
 ECO_EARLIER_eco2 := eco1
+# eco2's repair buffers its new loads off start nets that miss setup
+# (flow/scripts/eco_repair.tcl, shared start nets); eco1 was made and
+# signed off without that step (runs 68 and 71).
+ECO_ISOLATE_eco2 := 1
 
 ECO_START ?= $(ECO_START_$(REV))
 ECO_BASE_NETLIST ?= $(ECO_BASE_NETLIST_$(REV))
 ECO_NETLIST ?= $(FLOW_BUILD)/synth/teulon_urpf.v
 export ECO_REVISION := $(REV)
 export ECO_START_CHAINS := $(ECO_CHAINS_$(REV))
+export ECO_ISOLATE := $(ECO_ISOLATE_$(REV))
 
 .PHONY: eco-plan eco-final eco-timing eco-cells-bad
 

@@ -80,6 +80,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 73   10df0f5  8      eco2 ECO      -341.0    -146,207  -30.1          -         0    -           eco2.rst
 74   ede82b6  12     eco2 sign-off -         -         -              -         -    -           eco2.rst
 75   27038ea  8      eco2 ECO      -347.9    -153,621  -30.1          -         0    -           eco2.rst
+76   c6423cd  12     eco2 sign-off -314.5    -144,300  1.1            -         -    -           eco2.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -220,4 +221,8 @@ and a record row.
 Run 73 is eco2 made again with the plan mended for run 72's fault; run 74, its sign-off, was
 stopped when ``gatesim`` and ``equiv`` found a second fault of the plan (the count's clear),
 and run 75 makes eco2 a third time (``eco2.rst``).
+Run 76 is the whole sign-off run of run 75's layout: SIGNOFF FAIL on ``slack`` alone (eco1's
+listed miss, 21 ps worse through six new loads on the core reset net), with ``equiv`` and
+``gatesim`` passing; run 77 makes eco2 a fourth time with those loads behind one buffer
+(``eco2.rst``).
 

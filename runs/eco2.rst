@@ -157,3 +157,40 @@ cells added, 688 removed). ``scripts/frozen_except.py eco2`` wrote the same 81 c
 run 73. The ECO's own timing session (partly annotated, as in runs 68 and 70) read setup
 -198.4 ps at SS on eco1's paths and hold +1.3 ps at FF; 76 min 30 s in all. The layout was
 not signed off: its own checks, views and ``signoff run ... -D rev=eco2 --record`` come next.
+
+Run 76: sign-off of run 75's layout
+-----------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco2 --record -j 12`` at commit c6423cd, 92 min
+(``runs/signoff_run76_eco2.txt``). Both faults of the earlier plans are gone: ``equiv`` passes 6
+of 6 and ``gatesim`` 24 of 24, and ``bench``, ``coverage``, ``mutants``, ``frozen``, ``lvs``,
+``drc``, ``routing``, ``electrical``, ``clocks`` and ``ir`` pass (28 checks). ``rtl`` is open on
+its ``tool:`` row with the same 16 ``lookup_ctx`` registers, of 5,694. The verdict is SIGNOFF
+FAIL on ``slack``, 33 of 36:
+
+=======================  ==========================  ==========================
+Item                     eco1, run 71                eco2, run 76
+=======================  ==========================  ==========================
+setup/func/SS            -293.8 ps, 1,023 endpoints  -314.5 ps, 1,061 endpoints
+output_setup/func/SS     -23.4 ps at ``req_ready``   -40.7 ps at ``req_ready``
+setup/func/TT            -7.9 ps, 5 endpoints        -24.5 ps, 11 endpoints
+hold at FF               +1.4 ps                     +1.1 ps
+=======================  ==========================  ==========================
+
+The rows of ``signoff/pending`` for eco2's slack were written while the run was going, and the
+run judged without them; its verdict stands as FAIL. The three misses are eco1's listed miss
+(same start point, the core reset synchronizer, and same end points), made worse by eco2:
+in the worst path at SS, ``u_core_reset/_1_`` (NOR2x2, the driver of ``core_rst``) went from 8
+loads and 19.9 fF in run 71 to 14 loads and 27.1 fF, its delay from 43.2 to 54.4 ps, and the
+OR3x4 after it from 106.6 to 116.5 ps: 21 ps in all. The six new loads are four of the plan's
+cells (the count's and the flag's reset terms) and two of the repair's far-input inverters,
+whose own paths have room. The record row of the run is in ``runs/signoff.csv`` (written again
+by the next sign-off run of eco2): IPv4 2.69 and IPv6 5.38 cycles per pair with 1,676 table
+writes interleaved (1.19 cycles of wait on average, longest 7).
+
+The ECO's repair gets a step for shared start nets (``flow/scripts/eco_repair.tcl``, set for
+eco2 by ``ECO_ISOLATE`` in ``flow/eco.mk``; eco1 was made without it): a start net that misses
+setup at SS and carries new loads with at least 30 ps of room gets one new buffer beside its
+driver in front of those loads. On run 75's placed layout it puts the six loads of
+``core_rst`` behind one BUFx2 and reads setup -326.6 ps at placement parasitics, against
+-347.9 ps without it.

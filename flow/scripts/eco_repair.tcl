@@ -126,6 +126,79 @@ if {$corner eq "slow"} {
 }
 puts "eco repair: $far_inputs inverters for far inputs"
 
+# Shared start nets
+# A net of the start layout that misses setup at the slow corner, and that
+# the revision loads with new cells whose own paths through those pins have
+# room, gets one new buffer beside its driver in front of those loads: the
+# start layout's failing path then sees one input pin more instead of the
+# new loads and their wire (run 76: six new loads on core_rst, four of the
+# plan's and two far-input inverters, cost the start layout's worst path
+# 21 ps at SS). A revision sets ECO_ISOLATE; eco1 was made without it.
+proc slack_ps {pin_name side} {
+  set value [get_property [sta::find_pin $pin_name] slack_$side]
+  if {$value eq ""} {
+    return ""
+  }
+  if {abs($value) < 1e-6 && $value != 0} {
+    set value [expr {$value * 1e12}]
+  }
+  return $value
+}
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set isolated 0
+if {$corner eq "slow" && [info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE)} {
+  # room that a moved load must have, for the buffer and its wire
+  set isolate_room 30.0
+  estimate_parasitics -placement
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {![new_cell [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict lappend shared [$net getName] $iterm
+    }
+  }
+  foreach name [lsort [dict keys $shared]] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    # nets driven by a port or by a new cell are left as they are
+    if {$driver eq "" || [new_cell [[$driver getInst] getName]]} continue
+    set driver_slack [slack_ps [iterm_name $driver] max]
+    if {$driver_slack eq "" || $driver_slack >= 0} continue
+    set loads {}
+    set held {}
+    foreach iterm [dict get $shared $name] {
+      set slack [slack_ps [iterm_name $iterm] max]
+      if {$slack ne "" && $slack >= $isolate_room} {
+        lappend loads $iterm
+      } else {
+        lappend held [iterm_name $iterm]
+      }
+    }
+    if {![llength $loads]} {
+      puts [format "eco repair: %s, slack %.1f ps: its %d new loads have no room and stay" $name $driver_slack [llength $held]]
+      continue
+    }
+    incr isolated
+    lassign [cell_centre [$driver getInst]] dx dy
+    eco_buffer $net $loads BUFx2_ASAP7_75t_SL "${revision}_share_$isolated" "${revision}_share_net_$isolated" \
+      [expr {double($dx) / $dbu}] [expr {double($dy) / $dbu}]
+    dict set detached $name 1
+    puts [format "eco repair: %s, slack %.1f ps: %d new loads moved behind %s_share_%d, %d stay %s" \
+      $name $driver_slack [llength $loads] $revision $isolated [llength $held] [join $held " "]]
+  }
+}
+puts "eco repair: $isolated buffers for shared start nets"
+
 # Masters of the start layout's cells, to prove afterwards that the repair
 # changed none of them.
 set start_masters {}
