@@ -81,6 +81,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 74   ede82b6  12     eco2 sign-off -         -         -              -         -    -           eco2.rst
 75   27038ea  8      eco2 ECO      -347.9    -153,621  -30.1          -         0    -           eco2.rst
 76   c6423cd  12     eco2 sign-off -314.5    -144,300  1.1            -         -    -           eco2.rst
+77   4a20622  8      eco2 ECO      -326.6    -130,978  -30.1          -         0    -           eco2.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,

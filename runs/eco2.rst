@@ -194,3 +194,18 @@ setup at SS and carries new loads with at least 30 ps of room gets one new buffe
 driver in front of those loads. On run 75's placed layout it puts the six loads of
 ``core_rst`` behind one BUFx2 and reads setup -326.6 ps at placement parasitics, against
 -347.9 ps without it.
+
+Run 77: eco2 made a fourth time
+-------------------------------
+
+``make REV=eco2 NUM_CORES=8 eco-final`` at commit 4a20622 on run 68's layout, from the apply
+stage on (the plan is run 75's file, unchanged). The apply is as in run 75: 149 cells from the
+plan, 72 removed, the nine new registers on ``clk`` leaves 6 and 24 of ``clk_regs`` and in scan
+chains 9 and 13, 224 nets to route again. The repair at SS added the three far-input inverters
+and one buffer for a shared start net (``core_rst, slack -347.9 ps: 6 new loads moved behind
+eco2_share_1``), no tree buffer; setup at placement parasitics -326.7 ps (run 75: -348.1 ps),
+and no hold buffer at FF. The ECO route took 38 min 16 s on 8 threads (974, 102, 97 and 0
+violations, peak 33.8 GB). The count passed: ``eco cells PASS: 153 cells added or moved, at
+most 300`` (153 added, 72 removed, none resized or moved). ``scripts/frozen_except.py eco2``
+wrote the same 81 changes. The ECO's own timing session (partly annotated) read setup -191.5 ps
+at SS and hold +1.6 ps at FF (run 75: -198.4 and +1.3). The stages took 66 min of work.
