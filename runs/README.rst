@@ -82,6 +82,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 75   27038ea  8      eco2 ECO      -347.9    -153,621  -30.1          -         0    -           eco2.rst
 76   c6423cd  12     eco2 sign-off -314.5    -144,300  1.1            -         -    -           eco2.rst
 77   4a20622  8      eco2 ECO      -326.6    -130,978  -30.1          -         0    -           eco2.rst
+78   c45a296  12     eco2 sign-off -296.7    -127,700  2.3            -         -    -           eco2.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -224,6 +225,6 @@ stopped when ``gatesim`` and ``equiv`` found a second fault of the plan (the cou
 and run 75 makes eco2 a third time (``eco2.rst``).
 Run 76 is the whole sign-off run of run 75's layout: SIGNOFF FAIL on ``slack`` alone (eco1's
 listed miss, 21 ps worse through six new loads on the core reset net), with ``equiv`` and
-``gatesim`` passing; run 77 makes eco2 a fourth time with those loads behind one buffer
-(``eco2.rst``).
+``gatesim`` passing; run 77 makes eco2 a fourth time with those loads behind one buffer, and run 78, its sign-off
+run, ends SIGNOFF OPEN with eco1's listed miss (``eco2.rst``).
 

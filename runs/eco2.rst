@@ -209,3 +209,30 @@ violations, peak 33.8 GB). The count passed: ``eco cells PASS: 153 cells added o
 most 300`` (153 added, 72 removed, none resized or moved). ``scripts/frozen_except.py eco2``
 wrote the same 81 changes. The ECO's own timing session (partly annotated) read setup -191.5 ps
 at SS and hold +1.6 ps at FF (run 75: -198.4 and +1.3). The stages took 66 min of work.
+
+Run 78: sign-off of run 77's layout
+-----------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco2 --record -j 12`` at commit c45a296, 78 min
+(``runs/signoff_run78_eco2.txt``): SIGNOFF OPEN, 28 checks pass, among them ``equiv`` (6 of
+6), ``gatesim`` (24 of 24), ``bench``, ``coverage``, ``mutants``, ``frozen``, ``lvs``, ``drc``,
+``routing``, ``electrical``, ``clocks`` and ``ir``. Open are ``rtl`` (its ``tool:`` row, the same
+16 ``lookup_ctx`` registers of 5,694) and ``slack`` (33 of 36, the three eco2 rows of
+``signoff/pending``):
+
+=======================  ==========================  ==========================  ==========================
+Item                     eco1, run 71                eco2, run 76                eco2, run 78
+=======================  ==========================  ==========================  ==========================
+setup/func/SS            -293.8 ps, 1,023 endpoints  -314.5 ps, 1,061 endpoints  -296.7 ps, 1,029 endpoints
+output_setup/func/SS     -23.4 ps at ``req_ready``   -40.7 ps                    -25.7 ps
+setup/func/TT            -7.9 ps, 5 endpoints        -24.5 ps, 11 endpoints      -8.4 ps, 5 endpoints
+hold at FF               +1.4 ps                     +1.1 ps                     +2.3 ps
+=======================  ==========================  ==========================  ==========================
+
+The buffer of the shared start net took back 17.8 of eco2's 20.7 ps at SS; what is left is
+within 3 ps of eco1's listed miss, whose worst path now starts at eco1's ``write_wait[0]``
+register. The record row is in ``runs/signoff.csv``: IPv4 2.69 and IPv6 5.38 cycles per pair
+with 1,676 table writes interleaved (1.19 cycles of wait on average, longest 7), cell area
+8,270.7 um2, power 118.25 mW. Own checks on run 77's layout: Vt mix 19.52% SLVT of 62,648
+cells, scan shift through all 16 chains (5,920 flops, longest 401, SRAM words kept), four-state
+reset passes 200 cycles; ``make REV=eco2 views`` built the hand-off views.

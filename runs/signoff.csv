@@ -56,18 +56,18 @@ teulon_urpf-eco2,bench_ipv6_pair_latency_cycles,58
 teulon_urpf-eco2,bench_slots,8
 teulon_urpf-eco2,bench_trie_step_cycles,4
 teulon_urpf-eco2,bench_write_wait_max_cycles,7
-teulon_urpf-eco2,cell_area_um2,8270.59
+teulon_urpf-eco2,cell_area_um2,8270.67
 teulon_urpf-eco2,core_area_um2,75218
 teulon_urpf-eco2,die_area_um2,77639.9
 teulon_urpf-eco2,excepted_endpoints,3420
 teulon_urpf-eco2,exceptions,16
-teulon_urpf-eco2,hold_slack_ns,0.001095
+teulon_urpf-eco2,hold_slack_ns,0.002301
 teulon_urpf-eco2,ipv4_cycles_per_pair_at_12_slots,1.79333
 teulon_urpf-eco2,ipv6_cycles_per_pair_at_12_slots,3.57333
 teulon_urpf-eco2,max_delays_ns,1
 teulon_urpf-eco2,period_ns,1
 teulon_urpf-eco2,power_mw,118.249
-teulon_urpf-eco2,setup_slack_ns,-0.314519
+teulon_urpf-eco2,setup_slack_ns,-0.296657
 teulon_urpf-eco2,synth_cells,55148
 teulon_urpf-eco2,timed_endpoints,29972
-teulon_urpf-eco2,wire_length_um,941112
+teulon_urpf-eco2,wire_length_um,941116

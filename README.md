@@ -22,16 +22,16 @@ saturating count of default-route passes at APB address 0x018) is a scripted ECO
 
 | Target | Limit | base | eco1 | eco2 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open `bench`, `coverage`, `mutants`, `gatesim` (the `res_valid` erratum) and `rtl` (`tool:` row) (run 66, 813de0a) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (listed miss) (run 71, 6d65ecc) | no verdict yet: runs 72 and 74 stopped on faults of the ECO plan; run 75's layout not signed off |
-| Setup at SS | WNS >= 0 | +5.1 ps (run 66) | -293.8 ps on 1,023 of 14,902 endpoints; -7.9 ps at TT; -23.4 ps at `req_ready` (run 71) | -347.9 ps at placement parasitics after the ECO's repair, eco1's miss (run 75); not signed off |
-| Hold at FF | WNS >= 0 | +1.6 ps (run 66) | +1.4 ps (run 71) | - |
-| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 84 removed, none moved (run 68) | 152 added, 72 removed, none moved (run 75) |
-| Lookups with table writes interleaved, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36 without writes; 1.79 and 3.57 scaled (run 66) | 2.69 and 5.38 with 1,638 writes (run 71) | - |
-| Longest table-write wait | 16 cycles (update yield) | granted at once | 10 cycles (run 71) | - |
-| `drc`, `lvs`, `routing`, `electrical`, `clocks`, `ir` | pass | pass (run 66) | pass (run 71) | -; the ECO route ended with 0 violations (run 75) |
-| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 (run 66) | 19.53% of 62,567 (run 71) | - (run 75's layout not read) |
-| Scan shift through every chain | 16 chains | 5,907 flops, longest 392 (run 66) | 5,911 flops, longest 395 (run 71) | - (run 75's layout not shifted; its chains hold 5,920 flops, longest 401) |
-| Four-state reset | no control output unknown | passes (run 66) | passes (run 71) | - (run 75's layout not read) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open `bench`, `coverage`, `mutants`, `gatesim` (the `res_valid` erratum) and `rtl` (`tool:` row) (run 66, 813de0a) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (listed miss) (run 71, 6d65ecc) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (eco1's listed miss) (run 78, c45a296) |
+| Setup at SS | WNS >= 0 | +5.1 ps (run 66) | -293.8 ps on 1,023 of 14,902 endpoints; -7.9 ps at TT; -23.4 ps at `req_ready` (run 71) | -296.7 ps on 1,029 of 14,920 endpoints; -8.4 ps at TT; -25.7 ps at `req_ready` (run 78) |
+| Hold at FF | WNS >= 0 | +1.6 ps (run 66) | +1.4 ps (run 71) | +2.3 ps (run 78) |
+| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 84 removed, none moved (run 68) | 153 added, 72 removed, none moved (run 77) |
+| Lookups with table writes interleaved, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36 without writes; 1.79 and 3.57 scaled (run 66) | 2.69 and 5.38 with 1,638 writes (run 71) | 2.69 and 5.38 with 1,676 writes (run 78) |
+| Longest table-write wait | 16 cycles (update yield) | granted at once | 10 cycles (run 71) | 7 cycles (run 78) |
+| `drc`, `lvs`, `routing`, `electrical`, `clocks`, `ir` | pass | pass (run 66) | pass (run 71) | pass (run 78) |
+| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 (run 66) | 19.53% of 62,567 (run 71) | 19.52% of 62,648 (run 78) |
+| Scan shift through every chain | 16 chains | 5,907 flops, longest 392 (run 66) | 5,911 flops, longest 395 (run 71) | 5,920 flops, longest 401 (run 78) |
+| Four-state reset | no control output unknown | passes (run 66) | passes (run 71) | passes (run 78) |
 
 The own checks of a revision (Vt mix, scan shift, four-state reset) ran on its final layout
 with its sign-off run; floorplan, clock report and densest-tile drop belong to the base's
@@ -86,9 +86,15 @@ in `runs/README.rst`.
 - `eco2`: the first layout (run 70) read the new flag wrong, since the ECO plan took four of
   the new read bits for unchanged, and the second (run 73) never cleared the count on a write,
   since the plan took the count's clear for absent; sign-off's `equiv` and the gate-level bench
-  found both (runs 72 and 74, each stopped once they had failed). Each time the plan's
-  matching was mended at its cause (commits 10df0f5 and 27038ea; eco1's plan stays the same
-  file). Run 75 made it a third time with the mended plan (152 cells added, 72 removed, ECO route clean); that layout has no sign-off run, own checks or views yet, and `eco2` is not signed off.
+  found both (runs 72 and 74, each stopped once they had failed), and the plan's matching was
+  mended at its cause (commits 10df0f5 and 27038ea; eco1's plan stays the same file). Run 75's
+  layout passed `equiv` and `gatesim` in its sign-off run 76, which ended SIGNOFF FAIL on
+  `slack`: six new loads on the core reset net made eco1's miss 21 ps worse. The ECO's repair
+  now buffers new loads off a start net that misses setup (commit 4a20622, eco2 only); run 77
+  made eco2 with it (153 cells added, 72 removed) and its sign-off run 78 (`signoff run ... -D
+  rev=eco2 --record -j 12`) ends SIGNOFF OPEN: 28 checks pass, open are `rtl` (its `tool:` row)
+  and `slack`, eco1's listed miss within 3 ps (-296.7 ps at SS, -8.4 ps at TT, -25.7 ps at
+  `req_ready`; three rows of `signoff/pending`).
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
@@ -99,18 +105,17 @@ Closed:
 - In run 66 (`base`), `slack` (36 of 36), `clocks` (16 of 16), `drc` (3 of 3), `routing` (6 of
   6), `electrical`, `parasitics`, `lvs`, `grid`, `ir`, `power`, `placement`, `macros`,
   `equiv`, `crossings`, `constrained`, `exceptions`, `sdc` and `goals` pass.
-- In run 71 (`eco1`), every check but `rtl` and `slack` passes, among them `bench`,
+- In run 78 (`eco2`) as in run 71 (`eco1`), every check but `rtl` and `slack` passes, among them `bench`,
   `coverage`, `mutants`, `gatesim` (24 of 24), `equiv`, `frozen`, `drc`, `lvs`, `routing`,
   `electrical`, `clocks` and `ir`.
 - Both ECOs are made by script on the routed layout before them, within 300 cells, with their
   new registers on existing clock leaves and scan chains (runs 68 and 75); the scan shift
-  passes through every chain of `eco1` (run 71) and of `eco2`'s run 73 layout, and was not run
-  on run 75's.
+  passes through every chain of `eco1` (run 71) and of `eco2` (run 77's layout, with run 78).
 - Own checks on run 65's layout: floorplan, Vt mix, four-state reset, scan shift through all
   16 chains, the clock report (port registers and every SRAM clock pin inside the
   specification's window) and the densest tile's static drop.
-- Hand-off views of `base` and `eco1` (`make views`, `make REV=eco1 views`; those of `eco2`
-  were not built on run 75's layout): GDS, LEF abstract,
+- Hand-off views of `base`, `eco1` and `eco2` (`make views`, `make REV=eco1 views`, `make
+  REV=eco2 views` on run 77's layout): GDS, LEF abstract,
   Liberty at SS, TT and FF (one session a corner, from constraints without a driving cell),
   final netlist, SPEF and the SDC of each mode.
 - Detailed routing takes 1 h 17 min on 10 threads (run 65), inside the two-hour aim, and the
@@ -118,7 +123,9 @@ Closed:
 - CI (`make ci`: model, bench, coverage and mutants on the RTL, the benches of `eco1` and
   `eco2` on their patched RTL, and the flow through global placement with the early sign-off,
   floorplan, scan shift, Vt mix and four-state reset checks) passed in a fresh clone with an
-  empty HOME at commit 19629e1 in 16 minutes, inside the 20-minute aim.
+  empty HOME at commit 19629e1 in 16 minutes, inside the 20-minute aim. The CI service passed
+  at commit c6423cd in 2,239 s (37 min), over that aim on its machine; that time was not
+  broken down by step.
 
 Open:
 - `base`: `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
@@ -127,7 +134,7 @@ Open:
   1.6d): 16 of 5,680 registers (`lookup_ctx` of each node bank; 16 of 5,684 in `eco1`) differ
   on the final netlist, which `equiv` proves equal to the synthesized netlist, and `make
   rtl-synth` passes `rtl` on the synthesized netlist of `base`, `eco1` and `eco2`.
-- `eco1` setup: -293.8 ps at SS (run 71), because the update yield puts the lookups' bank
+- `eco1` and `eco2` setup: -293.8 ps at SS (run 71) and -296.7 ps (run 78), because the update yield puts the lookups' bank
   arbitration in front of the write's grant; three different RTL attempts (runs 41 to 43) did
   not remove it, and closing it needs a registered grant, which changes the revision's
   specification, or more than the ECO's 300 cells (`runs/eco1_timing.rst`).
@@ -140,10 +147,28 @@ Open:
   sign-off's `equiv` and the gate-level bench find it (runs 72 and 74).
 - `make signoff` (all three revisions in one run from an empty build folder) has not been run
   end to end: the revisions' layouts and sign-off runs were made stage by stage (runs 65 to
-  75). On this machine the chain adds up to about 11 hours (the base to GDS 4 h 33 min in run
-  67, each ECO 70 to 85 min in runs 68 and 73, each sign-off run 90 min or more in run 71),
+  78). On this machine the chain adds up to about 10 hours (the base to GDS 4 h 33 min in run
+  67, each ECO 66 to 85 min in runs 68, 73 and 77, each sign-off run 78 to 93 min in runs 71,
+  76 and 78),
   against the six-hour aim.
-- No release is tagged: `eco2` has no recorded sign-off run.
+- Release 1.0 is tagged with open items (section Release 1.0): no revision has SIGNOFF PASS, so `signoff
+  run ... --release` was not run.
+
+## Release 1.0
+
+Tag `v1.0`. Three revisions, each with its GDS, netlist, SPEF, SDC of each mode, LEF abstract
+and Liberty at SS, TT and FF from `make`, and its own whole sign-off run:
+
+| Revision | What it is | Verdict | Open items |
+|---|---|---|---|
+| `base` | frozen RTL to GDS | SIGNOFF OPEN (run 66, 813de0a) | the `res_valid` erratum (bench `scan_reset`, and with it coverage, mutants and gatesim), fixed in `eco1`; `rtl` `tool:` row (16 `lookup_ctx` registers) |
+| `eco1` | update yield, ECO of the routed base | SIGNOFF OPEN (run 71, 6d65ecc) | setup -293.8 ps at SS, -7.9 ps at TT, -23.4 ps at `req_ready` (listed miss); `rtl` `tool:` row |
+| `eco2` | default-route telemetry, ECO of the routed `eco1` | SIGNOFF OPEN (run 78, c45a296) | setup -296.7 ps at SS, -8.4 ps at TT, -25.7 ps at `req_ready` (eco1's miss); `rtl` `tool:` row |
+
+No revision is signed off. Also open: the SRAM clock window read again with the kit's
+resistances, the ECO plan's matching by simulation, CI time on the CI service (37 min), and
+`make signoff` from an empty build folder, which was not run end to end: the layouts and
+sign-off runs come from runs 65 to 78, stage by stage.
 
 ## Layout of the repository
 
