@@ -88,7 +88,7 @@ Update port
 
 An update is transferred on a rising edge where ``upd_valid`` and ``upd_ready`` are both
 high. The word is ``{op[2:0], target[4:0], row[7:0], data[127:0]}`` (bits 143:141, 140:136,
-135:128 and 127:0). One update is held at a time, so ``upd_ready`` is low from the edge after
+135:128 and 127:0). ``upd_valid`` may fall again before a transfer. One update is held at a time, so ``upd_ready`` is low from the edge after
 a transfer until the held update has been done:
 
 * a write holds for one cycle in the base revision, in which it takes its bank, so writes can

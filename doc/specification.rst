@@ -166,8 +166,8 @@ op    Name      Action
 A write to a target of 20 to 31, and any reserved op, is refused: it is accepted, has no
 effect, and increments the refused-update counter. An accepted write is held until its bank
 grants it. In the base revision a pending write wins its bank in the cycle after it is
-accepted, ahead of every lookup. Software must write both root arrays, and every word that a
-walk can reach, before the cluster sends lookups. To change a live table, software writes
+accepted, ahead of every lookup. Software must write the root array of each family in use, and
+every word that a walk can reach, before the cluster sends lookups. To change a live table, software writes
 new nodes to free words, then the word that points at them, and issues a fence before it
 reuses the old words.
 
@@ -191,7 +191,8 @@ I4            each walker forms its root request (bank, row, lane) into its requ
 
 The request port's ready is a register and one gate. The register is set when lookups are
 enabled (``LOOKUP_ENABLE`` in ``CONTROL``) and the skid buffer will have room for the request
-in the input register and one more. The enable enters the register's next state and not the
+in the input register and one more, so the port takes at most two requests in any three
+cycles. The enable enters the register's next state and not the
 gate at the port, because the port path had only 20.6 ps of slack at placement. Ready
 therefore follows the enable one cycle late.
 
@@ -252,7 +253,8 @@ result already on its way, so the result path never stalls.
 Latency
 ~~~~~~~
 
-Without bank conflicts, from the request handshake to ``res_valid``:
+Without bank conflicts, counted from the transfer edge to the first edge of ``clk`` that samples
+``res_valid`` high:
 
 =====================================  ====  ====
 Cycles                                 IPv4  IPv6
@@ -294,7 +296,10 @@ IPv6                300                         /16 to /32 20%, /33 to /48 50%, 
                                                 30%
 ==================  ==========================  ===========================================
 
-Each table also holds a default route. Prefixes are drawn from a fixed seed. Each key is a
+Each table also holds a default route. Prefixes are drawn from a fixed seed. Prefixes are drawn
+only under a fixed set of nodes at each depth (IPv4: 64, 128, 160 and 96 at depths 12 to 27;
+IPv6: 8, 16, 24, 32, 40, 48, 48, 48, 40, 32 and 24 at depths 12 to 62), so that the table fits
+the free node words. Each key is a
 table prefix, drawn at random, with random low bits, so that walks reach their prefix's depth.
 About 1 adjacency in 16 is null. Each mode is used by some interfaces. The table images are
 made by the reference model and kept in ``tests/cases``.
@@ -333,7 +338,7 @@ clk       clk        1.0 ns          10 ns           all but the APB slave
 pclk      pclk       10 ns, async    10 ns           APB slave, its side of the crossing
 ========  =========  ==============  ==============  =================================
 
-``clk`` must run at least twice as fast as ``pclk``.
+``clk`` must run at least twice as fast as ``pclk``. ``pclk`` may stop between accesses.
 
 Clock trees
 ~~~~~~~~~~~

@@ -61,8 +61,8 @@ power are estimates.
 | Detailed routing time | under two hours (closure aim) | 1 h 17 min on 10 threads; 2 h 05 min with the same figures on the slower machine of run 67 | runs 65 and 67 |
 | IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 66, bench `+test=workload` |
 | IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 66, bench `+test=workload` |
-| IPv4 pair latency | <= 32 cycles | 30 | run 66, bench `+test=latency` |
-| IPv6 pair latency | <= 66 cycles | 58 | run 66, bench `+test=latency` |
+| IPv4 pair latency, from the transfer edge to the first edge that samples `res_valid` high | <= 32 cycles | 30 at most: 29 without bank conflicts (specification, Latency), one more when both result words are different words of one result bank | run 66, bench `+test=latency` |
+| IPv6 pair latency, counted the same way | <= 66 cycles | 58 at most: 57 without bank conflicts, one more as for IPv4 | run 66, bench `+test=latency` |
 | Trie step | <= 5 cycles | 4 | run 66, bench `+test=latency` |
 | Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 66, `scripts/scan_shift.sh` |
 | Reset | no control output unknown after reset | passes, 200 cycles | run 66, `scripts/reset_xcheck.sh` |
