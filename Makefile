@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/teulon_urpf.toml
 # back before make compares them (scripts/content_stamps.py).
 CONTENT_STAMPS := $(shell python3 scripts/content_stamps.py restore build)
 
-.PHONY: all test ci model cases bench revision-bench mutants coverage early checks signoff rtl-synth clean
+.PHONY: all test ci model cases bench revision-bench revision-function mutants coverage early checks signoff rtl-synth clean
 
 all: place
 
@@ -32,6 +32,10 @@ bench:
 # testbench on a functional revision, REV=eco1 or REV=eco2
 revision-bench: revision
 	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --only lock,design,bench --out build/signoff/$(REV)-bench -j $(NUM_CORES)
+
+# bench, coverage and mutants on a functional revision, REV=eco1 or REV=eco2
+revision-function: revision
+	signoff run $(SIGNOFF_CONFIG) -D rev=$(REV) --only lock,design,bench,coverage,mutants --out build/signoff/$(REV)-function -j $(NUM_CORES)
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants

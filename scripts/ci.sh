@@ -1,6 +1,7 @@
 #!/bin/bash
-# Continuous integration: model, bench, mutants, the revisions' benches, own
-# checks and the flow through global placement with its early sign-off.
+# Continuous integration: model, bench, coverage and mutants of every
+# revision, own checks and the flow through global placement with its early
+# sign-off.
 # Prints one line per step.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -78,10 +79,10 @@ failures_before=("${failures[@]}")
 flow_branch > "$log/flow.out" 2>&1 &
 flow_pid=$!
 
-# bench and mutants on the RTL, and the benches of the functional revisions
+# bench, coverage and mutants on the RTL of every revision
 step signoff_function signoff_only build/signoff/ci lock,design,bench,coverage,mutants
-step eco1_bench make -s revision-bench REV=eco1 NUM_CORES="$NUM_CORES"
-step eco2_bench make -s revision-bench REV=eco2 NUM_CORES="$NUM_CORES"
+step eco1_function make -s revision-function REV=eco1 NUM_CORES="$NUM_CORES"
+step eco2_function make -s revision-function REV=eco2 NUM_CORES="$NUM_CORES"
 
 wait "$flow_pid" || true
 cat "$log/flow.out"

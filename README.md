@@ -196,9 +196,10 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, own checks and their bad inputs, bench, coverage and mutants, the revisions' benches, and beside them the flow through global placement with early sign-off, floorplan check and scan shift |
+| `make ci` | the test command: model tests, own checks and their bad inputs, bench, coverage and mutants of `base`, `eco1` and `eco2`, and beside them the flow through global placement with early sign-off, floorplan check and scan shift |
 | `make bench` | the testbench on the RTL through `signoff --only lock,design,bench` |
 | `make REV=eco1 revision-bench` | the patched RTL and bench of a revision (`eco1`, `eco2`) in `build/REV`, and its bench |
+| `make REV=eco1 revision-function` | the same, with coverage and mutants on the patched RTL, as CI runs it |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/base/` |
 | `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
 | `make grt` | global route with repair at global-route parasitics |
