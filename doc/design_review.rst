@@ -73,18 +73,23 @@ and the requirements, made once the RTL stood.
        never answers, so the bus stalls, or the write lands after the master was told it
        failed.
      - medium
-     - Both halves of the crossing are reset by ``presetn``, the core half through a
-       synchronized copy. The core half answers every access, with an error while the core is
-       in reset.
+     - Both halves of the crossing are reset by ``presetn``, the core half through the APB
+       slave's synchronized reset, synchronized again to ``clk``, so it enters reset after the
+       slave. ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are gated with the slave's reset. The core half answers every
+       access, with an error while the core is in reset.
      - ``apb_reset`` (core reset during an access, APB reset alone during an access, an
-       access right after each reset)
+       access right after each reset), ``apb_read_reset`` (``presetn`` falling in the last
+       ``pclk`` cycles of a read, with a master that keeps its access until its own
+       synchronized reset)
    * - L5
      - ``rst_n`` falls before edge 1, the internal reset rises after edge 2 and ``req_ready``
        falls only at edge 3, so a request accepted at edge 3 is dropped.
      - medium
-     - Each ready port is its register ANDed with the inverse of the internal reset.
+     - Each ready port and ``res_valid`` is its register ANDed with the inverse of the
+       internal reset.
      - every run: the bench checks at each edge that no handshake completes while the core
-       is in reset
+       is in reset; ``result_reset`` (a result registered on the edge at which the core
+       enters reset)
    * - B1
      - 320 ps inside the block, 300 ps of clock insertion, 85 ps clock to output and 30 ps of
        buffering miss the west output budget by 116 ps.

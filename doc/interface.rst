@@ -194,12 +194,18 @@ The SRAMs keep their contents through the reset, so software restarts the slice 
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``presetn`` resets the APB slave and the core half of the crossing, which takes a copy
-synchronized to ``clk``. It must stay low for at least three rising edges of ``pclk``, so that
-the APB side has cleared its request toggle before the core half leaves reset. A shorter pulse
-can leave the core half seeing a toggle and repeating the last access. An access in progress is abandoned; a mode write in it may or may
-not have been applied. The core, its mode table, its counters, ``CONTROL`` and its lookups
-are not affected. The first access after ``presetn`` rises is served as usual.
+``presetn`` is synchronized by two flip-flops of ``pclk`` and must stay low for at least three
+rising edges of ``pclk``. The APB slave is in reset from the second rising edge of ``pclk``
+after ``presetn`` falls until the second rising edge after it rises. The core half of the
+crossing takes its reset from the APB slave's, synchronized again to ``clk``, so it enters and
+leaves reset two or three ``clk`` edges after the slave.
+
+An access that ends on the first or second rising edge of ``pclk`` after ``presetn`` falls
+ends as it would without the reset, with its read data or its error. From the second edge on
+``apb_pready`` is low, so no access ends while the slave is in reset. An access still in
+progress then is abandoned, and a mode write in it may or may not have been applied. The
+core, its mode table, its counters, ``CONTROL`` and its lookups are not affected. The first
+access after the slave leaves reset is served as usual.
 
 Scan
 ----
@@ -220,8 +226,7 @@ Revisions
 ---------
 
 The ports are the same in every revision. Revision ``eco1`` changes when a table write takes
-its bank and keeps ``res_valid`` low in reset, and ``eco2`` contains ``eco1`` and adds one
-register. The specification (section Revisions) gives the rules in full.
+its bank, and ``eco2`` contains ``eco1`` and adds one register. The specification (section Revisions) gives the rules in full.
 
 Revision eco1
 ~~~~~~~~~~~~~
@@ -234,12 +239,6 @@ the write has taken its bank, so a write holds the update port for 1 to 16 cycle
 can be accepted every 2 to 17 cycles. Where a lookup and a waiting write meet on one bank
 before the 16th cycle, the lookup takes the bank and the write waits. The register map is the
 base one.
-
-In ``eco1``, ``res_valid`` is low while the core is in reset, as given under Core reset. The
-base does not meet this in the first cycle of a core reset. There ``res_valid`` can be high
-at the third rising edge of ``clk`` after ``rst_n`` falls, once, with a complete result for a
-lookup in flight. The cluster must return no credit for it, because the credit count restarts
-at ``RESULT_CREDITS``, and drops it with the reset of its result queue and tag pool.
 
 Revision eco2
 ~~~~~~~~~~~~~

@@ -409,12 +409,15 @@ reset are ignored. The SRAMs keep their contents, the mode table returns to mode
 ``LOOKUP_ENABLE`` to 0. ``upd_ready`` is high in the first cycle after the reset, while
 ``req_ready`` stays low until software has set ``LOOKUP_ENABLE``. In between, software
 reloads any mode it had set and repairs any table it was changing through the update port,
-which keeps lookups off a half-written trie. ``req_ready`` and ``upd_ready`` are their registers
-ANDed with the inverse of a copy of the internal reset, so no handshake completes on an edge
-where the core is in reset.
+which keeps lookups off a half-written trie. ``req_ready``, ``upd_ready`` and ``res_valid``
+are their registers ANDed with the inverse of a copy of the internal reset, so no handshake
+completes on an edge where the core is in reset.
 
-A reset of the APB side (``presetn``) resets the APB slave and both halves of the crossing;
-the core half takes a synchronized copy. It leaves the core, its mode table, its counters and
+A reset of the APB side (``presetn``) resets the APB slave and both halves of the crossing.
+The core half takes the slave's synchronized reset, synchronized again to ``clk``, so it never
+enters reset before the slave and never clears an answer that the slave still has to send.
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` are their registers gated with the slave's
+reset, so no access ends in it and the read data stays 0 outside the ready cycle. The reset leaves the core, its mode table, its counters and
 ``CONTROL`` as they are. While the core is in reset the core half still answers every access,
 with ``apb_pslverr``.
 
@@ -689,23 +692,6 @@ Writes are still done one at a time and in the order of their transfers, and a f
 waits for the write before it, so the table rewrite procedure of the base is unchanged. A
 lookup that starts after a write's transfer can read the old word for up to 15 cycles longer
 than in the base.
-
-``eco1`` also gates ``res_valid`` with the core reset, as the interface specification (Core
-reset) requires. In the base, ``res_valid`` is a register with a synchronous reset and no gate,
-so it still holds the last cycle's send in the first cycle of a core reset. ``eco1`` ANDs it
-with the inverse of the internal reset, as for ``req_ready`` and ``upd_ready``, and the result
-that was about to leave is dropped with the other lookups in flight. The last stage of the
-core reset synchronizer then also reaches ``res_valid``, a path with the same output budget as
-its path to ``req_ready``.
-
-The base keeps this as a known erratum. There the cluster can see ``res_valid`` high at the
-third rising edge of ``clk`` after ``rst_n`` falls, once only, with a complete result word for
-a lookup that was in flight. The slice took the credit for it before the reset and restarts
-its count at ``RESULT_CREDITS`` regardless, so the cluster must return no credit for that
-word after the reset. A cluster that holds its result queue and tag pool in reset with the
-slice drops or clears the word and needs nothing more. A cluster that passes the word on
-gives software one result for a lookup that the reset should have dropped, and software must
-tolerate it.
 
 Revision eco2, default-route telemetry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,7 +32,7 @@
      assign read_destination = destination_alone & (destination_bank == k);
 --- a/rtl/teulon_urpf.sv
 +++ b/rtl/teulon_urpf.sv
-@@ -136,6 +136,7 @@
+@@ -139,6 +139,7 @@
    // update port
    logic [N_TARGETS-1:0] write_request;
    logic [N_TARGETS-1:0] write_grant;
@@ -40,7 +40,7 @@
    logic [7:0]           write_row;
    logic [127:0]         write_data;
    logic                 upd_refused;
-@@ -150,6 +151,7 @@
+@@ -153,6 +154,7 @@
      .upd_data      (upd_data),
      .write_request (write_request),
      .write_grant   (write_grant),
@@ -48,7 +48,7 @@
      .write_row     (write_row),
      .write_data    (write_data),
      .slot_busy     (slot_busy),
-@@ -171,14 +173,20 @@
+@@ -174,14 +176,20 @@
      .walker_req       (walker_req),
      .walker_raise     (walker_raise),
      .walker_grant     (walker_grant),
@@ -71,7 +71,7 @@
    // node banks
    node_rsp_t bank_rsp [N_BANKS];
  
-@@ -223,6 +231,7 @@
+@@ -226,6 +234,7 @@
      .slot_free        (slot_free),
      .write_request    (write_request[N_TARGETS-1:N_BANKS]),
      .write_grant      (write_grant[N_TARGETS-1:N_BANKS]),
@@ -79,33 +79,6 @@
      .write_row        (write_row),
      .write_data       (write_data),
      .queue_free       (queue_free),
-@@ -237,6 +246,7 @@
-   logic [7:0] mode_read_index;
-   logic [1:0] mode_read_value;
-   logic       default_pass;
-+  logic       result_valid;
- 
-   verdict #(.RESULT_CREDITS(RESULT_CREDITS)) u_verdict (
-     .clk              (clk),
-@@ -252,12 +262,17 @@
-     .mode_write_value (mode_write_value),
-     .mode_read_index  (mode_read_index),
-     .mode_read_value  (mode_read_value),
--    .res_valid        (res_valid),
-+    .res_valid        (result_valid),
-     .res_data         (res_data),
-     .res_credit       (res_credit),
-     .default_pass     (default_pass)
-   );
- 
-+  // The result flop still holds its last send in the first cycle of a core
-+  // reset, so res_valid is gated with the reset here, as the ready ports are.
-+  // The gate sits at the top so that the flop keeps its name in the layout.
-+  assign res_valid = result_valid & ~core_rst;
-+
-   // register crossing
-   logic        cross_request;
-   logic [11:0] cross_address;
 --- a/rtl/upd_port.sv
 +++ b/rtl/upd_port.sv
 @@ -17,6 +17,7 @@

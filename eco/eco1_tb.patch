@@ -1,6 +1,6 @@
 --- a/tb/tb_teulon_urpf.sv
 +++ b/tb/tb_teulon_urpf.sv
-@@ -173,6 +173,18 @@
+@@ -174,6 +174,18 @@
    int   reset_edge;
  
    // update port log
@@ -19,7 +19,7 @@
    bit update_previous;
    int update_previous_op;
    int update_count;
-@@ -428,6 +440,13 @@
+@@ -431,6 +443,13 @@
      credit_owed = 0;
      update_previous = 1'b0;
      update_was_fence = 1'b0;
@@ -33,7 +33,7 @@
      ready_held_low = 1'b1;
      first_ready_cycle = -1;
      reset_count++;
-@@ -449,6 +468,20 @@
+@@ -452,6 +471,20 @@
      tag_race[tag] = race_active && int'(ingress) == race_interface;
      if (data[155:145] != 11'd0 && req_refused_model < 65535)
        req_refused_model++;
@@ -54,7 +54,7 @@
      if (tag_walker[tag])
        add_walk_candidates(tag);
    endfunction
-@@ -469,9 +502,17 @@
+@@ -472,9 +505,17 @@
      update_was_fence = op == OP_FENCE;
      update_count++;
      update_cycle = cycle;
@@ -72,7 +72,7 @@
        result_image[{row, target[1:0]}] = data[127:0];
      end else if (op == OP_FENCE) begin
        fence_cycle = cycle;
-@@ -613,6 +654,17 @@
+@@ -617,6 +658,17 @@
          credit_owed++;
        end
  
@@ -90,8 +90,8 @@
        // every update is held for at least the cycle after its transfer
        if (update_previous && upd_ready === 1'b1)
          fail($sformatf("upd_ready high in the cycle after a transfer of op %0d", update_previous_op));
-@@ -2337,6 +2389,229 @@
-     drain(2000);
+@@ -2622,6 +2674,212 @@
+     apb_expect(ADDR_REQ_REFUSED, 32'd2, "REQ_REFUSED after a refused request");
    endtask
  
 +  // Sends one table write and waits until upd_ready shows that it took its bank. A
@@ -300,27 +300,18 @@
 +    $display("FIGURE write_wait_max_cycles %0d", write_wait_max);
 +  endtask
 +
-+  task automatic run_test(input string name);
-+    case (name)
-+      "workload":     test_workload();
-+      "latency":      test_latency();
-+      "directed":     test_directed();
-+      "rewrite":      test_rewrite();
-+      "fence":        test_fence();
-+      "credits":      test_credits();
-+      "core_reset":   test_core_reset();
-+      "apb_reset":    test_apb_reset();
-+      "apb":          test_apb();
-+      "scan_reset":   test_scan_reset();
-+      "update_yield": test_update_yield();
-+      default:        fail({"unknown test ", name});
-+    endcase
-+  endtask
-+
-   // top sequence
- 
-   initial begin
-@@ -2379,6 +2654,15 @@
+   task automatic run_test(input string name);
+     case (name)
+       "workload":       test_workload();
+@@ -2636,6 +2894,7 @@
+       "scan_reset":     test_scan_reset();
+       "result_reset":   test_result_reset();
+       "apb_read_reset": test_apb_read_reset();
++      "update_yield":   test_update_yield();
+       default:          fail({"unknown test ", name});
+     endcase
+   endtask
+@@ -2682,6 +2941,15 @@
      credit_owed = 0;
      credit_release = -1;
      credit_in_reset = 1'b0;
@@ -336,35 +327,3 @@
      update_previous = 1'b0;
      update_previous_op = 0;
      update_count = 0;
-@@ -2467,19 +2751,18 @@
-         fail($sformatf("CONFIG reads %h", config_value));
-     end
- 
--    case (test_name)
--      "workload":   test_workload();
--      "latency":    test_latency();
--      "directed":   test_directed();
--      "rewrite":    test_rewrite();
--      "fence":      test_fence();
--      "credits":    test_credits();
--      "core_reset": test_core_reset();
--      "apb_reset":  test_apb_reset();
--      "apb":        test_apb();
--      "scan_reset": test_scan_reset();
--      default:      fail({"unknown test ", test_name});
--    endcase
-+    // A run may name several tests joined by '+', which run one after another. The
-+    // revisions use this to stay within twelve runs.
-+    begin
-+      string name = "";
-+      for (int i = 0; i <= test_name.len(); i++)
-+        if (i == test_name.len() || test_name[i] == "+") begin
-+          run_test(name);
-+          name = "";
-+        end else begin
-+          name = {name, string'(test_name[i])};
-+        end
-+    end
- 
-     drain(20000);
-     if (overflow_count != 0)

@@ -58,16 +58,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=directed",
-      "+test=rewrite",
-      "+test=fence",
-      "+test=credits",
+      "+test=directed+credits",
+      "+test=rewrite+fence",
       "+test=core_reset",
       "+test=core_reset +seed=2 +pclk_offset_ns=3.71",
       "+test=apb_reset",
       "+test=apb_reset +seed=3 +pclk_offset_ns=6.93",
       "+test=apb",
-      "+test=default_pass+update_yield+scan_reset"
+      "+test=default_pass+update_yield+scan_reset",
+      "+test=result_reset",
+      "+test=apb_read_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,7 @@
    // scoreboard, indexed by tag
    int          tag_state [256];
    bit          tag_refused [256];
-@@ -437,6 +444,8 @@
+@@ -440,6 +447,8 @@
      end
      req_refused_model = 0;
      upd_refused_model = 0;
@@ -30,7 +30,7 @@
      credit_owed = 0;
      update_previous = 1'b0;
      update_was_fence = 1'b0;
-@@ -484,6 +493,28 @@
+@@ -487,6 +496,28 @@
      end
      if (tag_walker[tag])
        add_walk_candidates(tag);
@@ -59,7 +59,7 @@
    endfunction
  
    function automatic void record_update(input logic [143:0] data);
-@@ -572,6 +603,8 @@
+@@ -575,6 +606,8 @@
        race_source.push_back(source_candidate[tag][0]);
        race_destination.push_back(destination_candidate[tag][0]);
      end
@@ -68,7 +68,7 @@
      latency_of[tag_sequence[tag] % SEQUENCE_SPAN] = cycle - tag_sent_cycle[tag];
      tag_state[tag] = TAG_FREE;
      outstanding--;
-@@ -2065,8 +2098,11 @@
+@@ -2074,8 +2107,11 @@
      apb_expect(ADDR_STATUS, 32'd0, "STATUS after a write");
  
      // errors
@@ -82,12 +82,12 @@
      apb_expect_error(1'b1, 12'h016, 32'd1, "unaligned write of CONTROL");
      apb_expect_error(1'b0, 12'h3FC, 32'd0, "read of 0x3FC");
      apb_expect_error(1'b0, 12'h800, 32'd0, "read of 0x800");
-@@ -2607,10 +2643,158 @@
-       "apb":          test_apb();
-       "scan_reset":   test_scan_reset();
-       "update_yield": test_update_yield();
-+      "default_pass": test_default_pass();
-       default:        fail({"unknown test ", name});
+@@ -2895,10 +2931,158 @@
+       "result_reset":   test_result_reset();
+       "apb_read_reset": test_apb_read_reset();
+       "update_yield":   test_update_yield();
++      "default_pass":   test_default_pass();
+       default:          fail({"unknown test ", name});
      endcase
    endtask
  
@@ -241,7 +241,7 @@
    // top sequence
  
    initial begin
-@@ -2703,6 +2887,8 @@
+@@ -2994,6 +3178,8 @@
      overflow_count = 0;
      req_refused_model = 0;
      upd_refused_model = 0;

@@ -34,7 +34,9 @@ module apb_regs
   logic busy;
   logic start;
 
-  assign start = apb_psel & ~busy & ~apb_pready;
+  logic ready;
+
+  assign start = apb_psel & ~busy & ~ready;
 
   logic capture_clk;
 
@@ -74,13 +76,19 @@ module apb_regs
     if (rst) begin
       busy <= 1'b0;
       cross_request <= 1'b0;
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       busy <= (busy & ~arrived) | start;
       cross_request <= cross_request ^ start;
-      apb_pready <= arrived;
+      ready <= arrived;
     end
   end
+
+  // The ready and answer flops still hold their values in the first cycle of
+  // a reset of this side, so the outputs are gated with the reset: no access
+  // ends while the slave is in reset, and the read data stays 0 outside the
+  // ready cycle.
+  assign apb_pready = ready & ~rst;
 
   // read data and error, held for the ready cycle only
   // The upper half of the read data is the ID register's constant or zero.
@@ -88,26 +96,28 @@ module apb_regs
 
   clock_gate u_answer_gate (
     .clk         (pclk),
-    .enable      (arrived | apb_pready | rst),
+    .enable      (arrived | ready | rst),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 
   logic [15:0] answer_data;
   logic        answer_id;
+  logic        answer_error;
 
   always_ff @(posedge answer_clk) begin
-    if (rst | apb_pready) begin
+    if (rst | ready) begin
       answer_data <= '0;
       answer_id <= 1'b0;
-      apb_pslverr <= 1'b0;
+      answer_error <= 1'b0;
     end else begin
       answer_data <= cross_rdata;
       answer_id <= cross_rdata_id;
-      apb_pslverr <= cross_error;
+      answer_error <= cross_error;
     end
   end
 
-  assign apb_prdata = {answer_id ? BLOCK_ID[31:16] : 16'h0000, answer_data};
+  assign apb_prdata = rst ? 32'h0 : {answer_id ? BLOCK_ID[31:16] : 16'h0000, answer_data};
+  assign apb_pslverr = answer_error & ~rst;
 
 endmodule

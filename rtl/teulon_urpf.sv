@@ -61,9 +61,12 @@ module teulon_urpf
     .rst       (apb_rst)
   );
 
+  // The core half of the register crossing takes its reset from the APB
+  // side's synchronized reset, so that it enters reset only after the APB
+  // half, which can no longer end an access with its cleared answer.
   reset_sync u_crossing_reset (
     .clk       (clk),
-    .rst_n     (presetn),
+    .rst_n     (~apb_rst),
     .scan_mode (scan_mode),
     .rst       (crossing_rst)
   );
@@ -237,6 +240,7 @@ module teulon_urpf
   logic [7:0] mode_read_index;
   logic [1:0] mode_read_value;
   logic       default_pass;
+  logic       result_valid;
 
   verdict #(.RESULT_CREDITS(RESULT_CREDITS)) u_verdict (
     .clk              (clk),
@@ -252,11 +256,15 @@ module teulon_urpf
     .mode_write_value (mode_write_value),
     .mode_read_index  (mode_read_index),
     .mode_read_value  (mode_read_value),
-    .res_valid        (res_valid),
+    .res_valid        (result_valid),
     .res_data         (res_data),
     .res_credit       (res_credit),
     .default_pass     (default_pass)
   );
+
+  // The result flop still holds its last send in the first cycle of a core
+  // reset, so res_valid is gated with the reset here, as the ready ports are.
+  assign res_valid = result_valid & ~core_rst;
 
   // register crossing
   logic        cross_request;

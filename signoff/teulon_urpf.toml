@@ -97,6 +97,12 @@ names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "ap
 reason = "no register has a writable field above bit 1; writes ignore the upper bits"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.u_sync.q"]
+modes = ["func"]
+reason = "the APB slave's synchronized reset, synchronized again by two flip-flops of clk for the core half of the register crossing, so that the core half enters reset after the slave"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cross_request", "u_core_regs.cross_ack"]
 reason = "request and acknowledge toggles of the register crossing"

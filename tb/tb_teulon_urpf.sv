@@ -149,6 +149,7 @@ module tb_teulon_urpf;
   int          outstanding;
   int          presented;
   int          results_received;
+  int          result_cycle;
   int          overflow_count;
 
   // per-request cycle log
@@ -195,8 +196,10 @@ module tb_teulon_urpf;
   int          update_wait;
   int          apb_ends;
   int          apb_access_edges;
+  int          apb_end_edge;
   logic [31:0] apb_end_rdata;
   bit          apb_end_error;
+  int          pclk_cycle;
 
   // APB reset as the slave sees it
   logic apb_sync_1;
@@ -535,6 +538,7 @@ module tb_teulon_urpf;
     tag_state[tag] = TAG_FREE;
     outstanding--;
     results_received++;
+    result_cycle = cycle;
   endfunction
 
   // monitor, one pass per clk edge
@@ -643,21 +647,26 @@ module tb_teulon_urpf;
 
   // APB monitor, one pass per pclk edge
   always @(posedge pclk) begin
+    pclk_cycle++;
     // read data and error are 0 outside the ready cycle once the APB reset has acted
     if (apb_reset_done && !apb_scan_window && apb_pready !== 1'b1 &&
         (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
       fail($sformatf("apb_prdata %h and apb_pslverr %b outside the ready cycle", apb_prdata,
                      apb_pslverr));
+    if (apb_sync_2 === 1'b0 && !scan_mode && !apb_scan_window && apb_pready === 1'b1)
+      fail("apb_pready high while the APB slave is in reset");
     if (apb_sync_2 === 1'b0)
       apb_reset_done = 1'b1;
     apb_sync_2 = apb_sync_1;
     apb_sync_1 = presetn;
 
-    if (presetn === 1'b1 && apb_psel && apb_penable) begin
+    // An access can end in the first two pclk edges after presetn falls.
+    if (apb_psel && apb_penable) begin
       apb_access_edges++;
       if (apb_pready === 1'b1) begin
         if (apb_access_edges == 1)
           fail($sformatf("APB access to %h ended without a wait state", apb_paddr));
+        apb_end_edge = pclk_cycle;
         apb_end_rdata = apb_prdata;
         apb_end_error = apb_pslverr;
         apb_ends++;
@@ -2337,6 +2346,300 @@ module tb_teulon_urpf;
     drain(2000);
   endtask
 
+  // Root words 300 and 301, and 1324 and 1325 for IPv6, hold root entries 1200 to 1207.
+  // Entries 1200 to 1203 have their results in result word 700, entries 1204 to 1207 in
+  // result word 704, which is in the same result bank.
+  task automatic load_reset_roots();
+    for (int half = 0; half < 2; half++) begin
+      logic [127:0] root_word = '0;
+      logic [127:0] result_word = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        root_word[32 * lane +: 32] = {4'd0, 1'b0, 1'b1, 10'(700 + 4 * half), 3'(lane), 13'd0};
+        result_word[21 * lane +: 21] = 21'h0C0000 | 21'(4 * half + lane + 1);
+      end
+      write_node(300 + half, root_word);
+      write_node(1324 + half, root_word);
+      write_result(700 + 4 * half, result_word);
+    end
+  endtask
+
+  // Lookup of root entries 1200 + source and 1200 + destination, with the bench walker's
+  // results in its record.
+  function automatic logic [255:0] reset_record(input int source, input int destination,
+                                                input bit ipv6);
+    logic [255:0] record = '0;
+    logic [22:0]  found;
+    record[255:192] = {12'(1200 + source), 20'($urandom), 32'($urandom)};
+    record[191:128] = {12'(1200 + destination), 20'($urandom), 32'($urandom)};
+    record[127] = ipv6;
+    record[126:119] = 8'd1;
+    found = walk(record[255:192], ipv6);
+    record[118:96] = found;
+    found = walk(record[191:128], ipv6);
+    record[95:74] = {found[22], found[20:0]};
+    return record;
+  endfunction
+
+  // Sends one result towards res_valid and drops rst_n after edge start + offset, or not at
+  // all. The start is the transfer edge of a lookup sent to an idle slice or, for a queued
+  // result, the edge after which the bench raises res_credit for the head of a full output
+  // queue. Returns whether the result came, and its edge counted from the start.
+  task automatic meet_result(input logic [255:0] record, input bit queued, input bit with_reset,
+                             input int offset, output bit came, output int result_edge);
+    int received;
+    int start;
+    if (queued) begin
+      credit_release = 0;
+      for (int i = 0; i < result_credits + 4; i++)
+        send_record(record);
+      wait_cycles(80);
+      received = results_received;
+      start = cycle + 5;
+      fork
+        begin
+          wait_cycles(4);
+          credit_release = 1;
+        end
+        if (with_reset) begin
+          wait_cycles(5 + offset);
+          rst_n = 1'b0;
+        end
+      join
+    end else begin
+      received = results_received;
+      send_record(record);
+      start = cycle;
+      if (with_reset) begin
+        wait_cycles(offset);
+        rst_n = 1'b0;
+      end
+    end
+
+    if (with_reset) begin
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_core_out_of_reset();
+      restore_after_core_reset();
+    end else begin
+      for (int waited = 0; results_received == received && waited < 200; waited++)
+        wait_cycles(1);
+    end
+    came = results_received != received;
+    result_edge = result_cycle - start;
+    credit_release = -1;
+    drain(2000);
+  endtask
+
+  // Without a reset the result comes on edge lead. With rst_n falling after edge offset the
+  // core is in reset from edge offset + 2, so the result must come on edge lead when
+  // lead <= offset + 2 and never otherwise. At offset = lead - 3 the result is registered
+  // on the edge at which the core enters reset.
+  task automatic result_reset_sweep(input logic [255:0] record, input bit queued,
+                                    input string name);
+    int lead;
+    int first;
+    bit came;
+    int result_edge;
+    meet_result(record, queued, 1'b0, 0, came, lead);
+    if (!came) begin
+      fail($sformatf("%s: no result without a reset", name));
+      return;
+    end
+    first = queued || lead >= 5 ? lead - 5 : 0;
+    for (int offset = first; offset <= lead; offset++) begin
+      meet_result(record, queued, 1'b1, offset, came, result_edge);
+      if (came != (lead <= offset + 2) || (came && result_edge != lead))
+        fail($sformatf("%s: rst_n fell after edge %0d, and the result due on edge %0d %s", name,
+                       offset, lead, came ? $sformatf("came on edge %0d", result_edge) :
+                       "was dropped"));
+    end
+    $display("result_reset: %s, result on edge %0d, rst_n falling after edges %0d to %0d", name,
+             lead, first, lead);
+  endtask
+
+  task automatic test_result_reset();
+    for (int i = 0; i < 256; i++)
+      mode_file[i] = 4'd1;
+    load_reset_roots();
+    for (int i = 0; i < 64; i++) begin
+      lookups[FILE_IPV4][i] = reset_record(i % 8, i / 8, 1'b0);
+      lookups[FILE_IPV6][i] = reset_record(i / 8, i % 8, 1'b1);
+    end
+    lookup_count[FILE_IPV4] = 64;
+    lookup_count[FILE_IPV6] = 64;
+    apb_write(ADDR_CONTROL, 32'd1);
+
+    // straight from the verdict register
+    // Two result words of one bank are read a cycle apart, which moves the result by one.
+    for (int ipv6 = 0; ipv6 < 2; ipv6++) begin
+      string family = ipv6 ? "IPv6" : "IPv4";
+      result_reset_sweep(reset_record(0, 1, 1'(ipv6)), 1'b0, {family, ", one result word"});
+      result_reset_sweep(reset_record(1, 5, 1'(ipv6)), 1'b0, {family, ", two result words"});
+    end
+
+    // from the output queue
+    result_reset_sweep(reset_record(0, 2, 1'b0), 1'b1, "IPv4, from the output queue");
+
+    check_after_reset(FILE_IPV4, FILE_IPV6);
+  endtask
+
+  // An APB master whose own reset is presetn through two flip-flops of pclk, as in the
+  // slave. It keeps psel and penable high until the access ends or until its reset acts on
+  // the third pclk edge after presetn falls. presetn falls before_end_ns ahead of the edge
+  // on which the access would end, duration edges after its setup edge, or stays high for a
+  // negative before_end_ns. end_edge counts from the setup edge to the end, or is -1, and
+  // fall_edge to the last edge before the fall. Returns once the master has left reset.
+  task automatic apb_access_into_reset(input bit write, input logic [11:0] address,
+                                       input logic [31:0] wdata, input int duration,
+                                       input real before_end_ns, output int end_edge,
+                                       output int fall_edge, output logic [31:0] rdata,
+                                       output bit error);
+    int  ends = apb_ends;
+    int  setup_edge;
+    int  fell = -1;
+    real end_time;
+    end_edge = -1;
+    rdata = 32'd0;
+    error = 1'b0;
+    @(posedge pclk);
+    setup_edge = pclk_cycle + 1;
+    end_time = $realtime + real'(1 + duration) * pclk_ns;
+    #(pclk_ns * 0.2);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    fork
+      if (before_end_ns >= 0.0) begin
+        #(end_time - before_end_ns - $realtime);
+        presetn = 1'b0;
+        fell = pclk_cycle;
+      end
+      begin
+        @(posedge pclk);
+        #(pclk_ns * 0.2);
+        apb_penable <= 1'b1;
+        while (apb_ends == ends && (fell < 0 || pclk_cycle < fell + 3)) begin
+          @(posedge pclk);
+          #(pclk_ns * 0.2);
+        end
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    join
+    if (apb_ends != ends) begin
+      end_edge = apb_end_edge - setup_edge;
+      rdata = apb_end_rdata;
+      error = apb_end_error;
+    end
+    fall_edge = fell < 0 ? -1 : fell - setup_edge;
+
+    // presetn rises 0.6 pclk after the third edge
+    if (fell >= 0) begin
+      int rise;
+      wait (pclk_cycle >= fell + 3);
+      #(pclk_ns * 0.6);
+      presetn = 1'b1;
+      rise = pclk_cycle;
+      wait (pclk_cycle >= rise + 2);
+      #(pclk_ns * 0.2);
+    end
+  endtask
+
+  // Sweeps the fall of presetn from the setup phase of one access to just before its end.
+  // An access due on the first or second edge after the fall must end there as it would
+  // without the reset, a later one must not end. Each reset is followed by an access to the
+  // same register in the first pclk cycle after it. Mode writes alternate between 0 and 2.
+  task automatic apb_reset_sweep(input bit write, input logic [11:0] address,
+                                 input logic [31:0] value, input string name);
+    real         phases [9] = '{0.005, 0.05, 0.2, 0.35, 0.5, 0.65, 0.8, 0.95, 0.995};
+    int          index = int'(address[9:2]);
+    int          duration;
+    int          fall_edge;
+    int          end_edge;
+    int          points = 0;
+    int          ended = 0;
+    logic [31:0] rdata;
+    bit          error;
+    apb_access_into_reset(write, address, value, 0, -1.0, duration, fall_edge, rdata, error);
+    if (duration < 2 || rdata !== (write ? 32'd0 : value) || error)
+      fail($sformatf("%s without a reset ended on edge %0d with %h, error %0d", name, duration,
+                     rdata, error));
+    if (write)
+      mode_mask[index] = 4'b0001 << value[1:0];
+
+    for (int periods = 0; periods <= duration; periods++)
+      foreach (phases[p]) begin
+        real         before_end = (real'(periods) + phases[p]) * pclk_ns;
+        logic [31:0] wdata = write ? (points % 2 == 0 ? 32'd0 : 32'd2) : 32'd0;
+        logic [31:0] expected = write ? 32'd0 : value;
+        int          due;
+        if (before_end > (real'(duration) + 0.75) * pclk_ns)
+          continue;
+        if (write)
+          mode_mask[index] = mode_mask[index] | (4'b0001 << wdata[1:0]);
+        apb_access_into_reset(write, address, wdata, duration, before_end, end_edge, fall_edge,
+                              rdata, error);
+        due = duration - fall_edge;
+        if (due <= 2 ? end_edge != duration || rdata !== expected || error : end_edge >= 0)
+          fail($sformatf("%s with presetn falling %0.2f ns before its end, due on edge %0d after the fall: %s",
+                         name, before_end, due, end_edge < 0 ? "abandoned" :
+                         $sformatf("ended on edge %0d with %h, error %0d", end_edge - fall_edge,
+                                   rdata, error)));
+        if (write && end_edge >= 0)
+          mode_mask[index] = 4'b0001 << wdata[1:0];
+        points++;
+        ended += int'(end_edge >= 0);
+
+        apb_start_now = 1'b1;
+        if (write)
+          check_mode(index);
+        else
+          apb_expect(address, value, $sformatf("%s after an APB reset", name));
+      end
+    $display("apb_read_reset: %s, %0d edges from setup to end, %0d falls of presetn, %0d accesses ended",
+             name, duration, points, ended);
+  endtask
+
+  // The core is not reset by presetn, so its counters, modes and CONTROL stay.
+  task automatic test_apb_read_reset();
+    apb_write(ADDR_CONTROL, 32'd1);
+    send_request(root_word_record(0, 1), 1, 11'h020, 1'b0);
+    send_update(3'd5, 5'd0, 8'd0, 128'd0);
+    drain(2000);
+
+    apb_reset_sweep(1'b0, ADDR_ID, ID_VALUE, "read of ID");
+    apb_reset_sweep(1'b0, ADDR_MODE + 12'(4 * 20), 32'd1, "read of MODE[20]");
+    apb_reset_sweep(1'b1, ADDR_MODE + 12'(4 * 9), 32'd2, "write of MODE[9]");
+
+    // core state and lookups
+    apb_expect(ADDR_CONTROL, 32'd1, "CONTROL after APB resets");
+    apb_expect(ADDR_REQ_REFUSED, 32'd1, "REQ_REFUSED after APB resets");
+    apb_expect(ADDR_UPD_REFUSED, 32'd1, "UPD_REFUSED after APB resets");
+    send_request(root_word_record(2, 3), 1, 11'h020, 1'b0);
+    drain(2000);
+    apb_expect(ADDR_REQ_REFUSED, 32'd2, "REQ_REFUSED after a refused request");
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "directed":       test_directed();
+      "rewrite":        test_rewrite();
+      "fence":          test_fence();
+      "credits":        test_credits();
+      "core_reset":     test_core_reset();
+      "apb_reset":      test_apb_reset();
+      "apb":            test_apb();
+      "scan_reset":     test_scan_reset();
+      "result_reset":   test_result_reset();
+      "apb_read_reset": test_apb_read_reset();
+      default:          fail({"unknown test ", name});
+    endcase
+  endtask
+
   // top sequence
 
   initial begin
@@ -2395,8 +2698,10 @@ module tb_teulon_urpf;
     update_wait = 0;
     apb_ends = 0;
     apb_access_edges = 0;
+    apb_end_edge = 0;
     apb_end_rdata = '0;
     apb_end_error = 1'b0;
+    pclk_cycle = 0;
     apb_sync_1 = 1'b1;
     apb_sync_2 = 1'b1;
     apb_reset_done = 1'b0;
@@ -2417,6 +2722,7 @@ module tb_teulon_urpf;
     outstanding = 0;
     presented = 0;
     results_received = 0;
+    result_cycle = 0;
     overflow_count = 0;
     req_refused_model = 0;
     upd_refused_model = 0;
@@ -2467,19 +2773,18 @@ module tb_teulon_urpf;
         fail($sformatf("CONFIG reads %h", config_value));
     end
 
-    case (test_name)
-      "workload":   test_workload();
-      "latency":    test_latency();
-      "directed":   test_directed();
-      "rewrite":    test_rewrite();
-      "fence":      test_fence();
-      "credits":    test_credits();
-      "core_reset": test_core_reset();
-      "apb_reset":  test_apb_reset();
-      "apb":        test_apb();
-      "scan_reset": test_scan_reset();
-      default:      fail({"unknown test ", test_name});
-    endcase
+    // A run may name several tests joined by '+', which run one after another, so that
+    // the bench stays within twelve runs.
+    begin
+      string name = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == "+") begin
+          run_test(name);
+          name = "";
+        end else begin
+          name = {name, string'(test_name[i])};
+        end
+    end
 
     drain(20000);
     if (overflow_count != 0)
