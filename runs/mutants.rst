@@ -124,3 +124,25 @@ at ``scan_reset`` and are listed with it. A scratch run of the same checks with
 threads, this session's RTL and bench) passed coverage (3 of 3 items) and mutants (2 of 2
 items, 562 s) with draw 15 again the only survivor, and gave the same bench figures (IPv4
 2.69 and IPv6 5.36 cycles per pair, latencies 30 and 58 cycles, trie step 4 cycles).
+
+Base with the reset handshakes mended
+-------------------------------------
+
+At commit 97e8438 the base gates ``res_valid`` with the core reset, the core half of the
+crossing takes its reset from the APB slave's synchronized reset, and the APB outputs are
+gated with the slave's reset. ``scan_reset`` passes on the base, so coverage and mutants are
+judged there again. ``signoff run ... --only design,bench,coverage,mutants -j 4`` on that
+commit's RTL and bench:
+
+::
+
+    PASS  coverage     3 of 3 items passed     lines 559 of 559, branches 180 of 180
+    PASS  mutants      2 of 2 items passed     29 of 30 caught; control 20 of 20 (1 proved equivalent)
+
+The new run ``result_reset`` catches draws 8, 102 and 108. Draw 15 (``~scan_mode`` of the
+crossing reset stuck at 0, so the core half is never reset) is again the only survivor. The
+core half now follows the slave's reset, so no pulse of ``presetn`` makes the design repeat an
+access either. From a start of zeros the mutant differs at the ports only by one extra read
+of ``ID`` inside the core half, which is done before the slave leaves reset. Only a start from
+random register values (the gate-level runs) can show it, and the bench can't force that
+without reaching inside the design. It stays a listed survivor, within the bar of 26 of 30.
