@@ -44,6 +44,14 @@ puts "functional eco: [llength $new_pins] pins on the new cells"
 if {[llength $new_pins]} {
   report_checks -path_delay max -scenes slow -through $new_pins -format full_clock_expanded -digits 1
   report_checks -path_delay min -scenes fast -through $new_pins -format full_clock_expanded -digits 1
+
+  # failing endpoints of paths through the new cells
+  set ends [find_timing_paths -path_delay max -scenes slow -through $new_pins \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  puts "functional eco: [llength $ends] endpoints miss setup at the slow corner on paths through the new cells"
+  foreach end $ends {
+    puts [format "functional eco: miss %.1f ps at %s" [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
+  }
 }
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
