@@ -138,7 +138,14 @@ foreach pin_name $endpoints {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     dict set changed [$net getName] 1
-    set box [[$iterm getInst] getBBox]
+
+    # An SRAM's pins lie on its edge, far from its centre, and the buffer
+    # could not be legalized from inside the macro.
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+    } else {
+      set box [[$iterm getInst] getBBox]
+    }
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     incr serial
