@@ -213,6 +213,16 @@ for {set round 1} {$round <= 20} {incr round} {
     set inst [sta_inst $name]
     set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+
+    # A clock buffer on the launch path moves every register below it, port
+    # registers too, so the trim leaves the clock tree alone.
+    set on_clock 0
+    foreach pin [get_pins -of_objects $inst] {
+      if {[sta::is_clock $pin]} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} continue
     if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $master]} continue
     set candidate "${base}_ASAP7_75t_SL"
     if {[$db findMaster $candidate] eq "NULL"} continue
