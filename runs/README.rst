@@ -83,6 +83,10 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 76   c6423cd  12     eco2 sign-off -314.5    -144,300  1.1            -         -    -           eco2.rst
 77   4a20622  8      eco2 ECO      -326.6    -130,978  -30.1          -         0    -           eco2.rst
 78   c45a296  12     eco2 sign-off -296.7    -127,700  2.3            -         -    -           eco2.rst
+79   -        8      global route  5.4       0.0       5.1            0         -    -           reset_mend.rst
+80   97e8438  8      global route  7.0       0.0       5.8            0         -    -           reset_mend.rst
+80   9f9bfcf  8      whole flow    0.2       -         5.2            0         0    -           reset_mend.rst
+81   9f9bfcf  8      sign-off      0.2       -         5.2            -         0    -           reset_mend.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,

@@ -6,21 +6,21 @@ teulon_urpf-base,bench_ipv6_cycles_per_pair,5.36
 teulon_urpf-base,bench_ipv6_pair_latency_cycles,58
 teulon_urpf-base,bench_slots,8
 teulon_urpf-base,bench_trie_step_cycles,4
-teulon_urpf-base,cell_area_um2,8248.47
+teulon_urpf-base,cell_area_um2,8221.52
 teulon_urpf-base,core_area_um2,75218
 teulon_urpf-base,die_area_um2,77639.9
-teulon_urpf-base,excepted_endpoints,3384
+teulon_urpf-base,excepted_endpoints,3378
 teulon_urpf-base,exceptions,16
-teulon_urpf-base,hold_slack_ns,0.001629
+teulon_urpf-base,hold_slack_ns,0.00518
 teulon_urpf-base,ipv4_cycles_per_pair_at_12_slots,1.79333
 teulon_urpf-base,ipv6_cycles_per_pair_at_12_slots,3.57333
 teulon_urpf-base,max_delays_ns,1
 teulon_urpf-base,period_ns,1
-teulon_urpf-base,power_mw,118.201
-teulon_urpf-base,setup_slack_ns,0.005123
-teulon_urpf-base,synth_cells,54847
-teulon_urpf-base,timed_endpoints,29920
-teulon_urpf-base,wire_length_um,933105
+teulon_urpf-base,power_mw,118.135
+teulon_urpf-base,setup_slack_ns,0.000169
+teulon_urpf-base,synth_cells,54851
+teulon_urpf-base,timed_endpoints,29919
+teulon_urpf-base,wire_length_um,930498
 teulon_urpf-eco1,bench_cycles,21162
 teulon_urpf-eco1,bench_ipv4_cycles_per_pair,2.69
 teulon_urpf-eco1,bench_ipv4_cycles_per_pair_with_writes,2.69

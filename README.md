@@ -7,168 +7,137 @@ adjacencies from 4 result SRAMs, applies the loose reverse-path rules to the sou
 discard rule to the destination, and returns a 32-bit verdict. It is built flat in ASAP7 at
 1.0 GHz with about 50,000 standard cells and 20 `fakeram_256x128` macros.
 
-![Final layout of run 67 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) and update port (brown) at the west edge](runs/final_run67.png)
+![Final layout of run 80 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) and update port (brown) at the west edge](runs/final_run80.png)
 
-Final layout of the base, run 67, cells coloured by unit (made by `scripts/layout_picture.py`
+Final layout of the base, run 80, cells coloured by unit (made by `scripts/layout_picture.py`
 from the final DEF). The ECO revisions add at most 300 cells to it and are not drawn.
 
 ## Revisions
 
-Three revisions ship, each with its own GDS, netlist, views and sign-off run. `base` is the
-frozen RTL to GDS. `eco1` (update yield: a table write waits for a free bank, for 16 cycles at
-most) is a scripted ECO on the routed base. `eco2` (default-route telemetry: a sticky flag and a
-saturating count of default-route passes at APB address 0x018) is a scripted ECO on the routed
-`eco1`. Each figure names its run; the runs name their commits in `runs/README.rst`.
+Three revisions ship. `base` is the frozen RTL to GDS. `eco1` (update yield: a table write
+waits for a free bank, for 16 cycles at most) is a scripted ECO on the routed base. `eco2`
+(default-route telemetry: a sticky flag and a saturating count of default-route passes at APB
+address 0x018) is a scripted ECO on the routed `eco1`. Each figure names its run; the runs
+name their commits in `runs/README.rst`.
 
-| Target | Limit | base | eco1 | eco2 |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; open `bench`, `coverage`, `mutants`, `gatesim` (the `res_valid` erratum) and `rtl` (`tool:` row) (run 66, 813de0a) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (listed miss) (run 71, 6d65ecc) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (eco1's listed miss) (run 78, c45a296) |
-| Setup at SS | WNS >= 0 | +5.1 ps (run 66) | -293.8 ps on 1,023 of 14,902 endpoints; -7.9 ps at TT; -23.4 ps at `req_ready` (run 71) | -296.7 ps on 1,029 of 14,920 endpoints; -8.4 ps at TT; -25.7 ps at `req_ready` (run 78) |
-| Hold at FF | WNS >= 0 | +1.6 ps (run 66) | +1.4 ps (run 71) | +2.3 ps (run 78) |
-| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 84 removed, none moved (run 68) | 153 added, 72 removed, none moved (run 77) |
-| Lookups with table writes interleaved, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36 without writes; 1.79 and 3.57 scaled (run 66) | 2.69 and 5.38 with 1,638 writes (run 71) | 2.69 and 5.38 with 1,676 writes (run 78) |
-| Longest table-write wait | 16 cycles (update yield) | granted at once | 10 cycles (run 71) | 7 cycles (run 78) |
-| `drc`, `lvs`, `routing`, `electrical`, `clocks`, `ir` | pass | pass (run 66) | pass (run 71) | pass (run 78) |
-| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 (run 66) | 19.53% of 62,567 (run 71) | 19.52% of 62,648 (run 78) |
-| Scan shift through every chain | 16 chains | 5,907 flops, longest 392 (run 66) | 5,911 flops, longest 395 (run 71) | 5,920 flops, longest 401 (run 78) |
-| Four-state reset | no control output unknown | passes (run 66) | passes (run 71) | passes (run 78) |
+The RTL of every revision was mended at commit 97e8438: `res_valid` is gated with the core
+reset in the base too, the core half of the register crossing is reset from the APB slave's
+synchronized reset, and the APB outputs are gated with the slave's reset (interface
+specification, Resets; `runs/reset_mend.rst`). The base was built again on that RTL (run 80,
+commit 9f9bfcf for the route fix and the stages after it) and signed off by run 81. `eco1` and
+`eco2` have not yet been made on run 80's layout. Their benches, coverage and mutants pass on
+the mended RTL (`make REV=eco1 revision-function` and `REV=eco2`, 16 of 16 bench items, 3 of 3
+coverage items, 2 of 2 mutant items each). Their last layouts (runs 68 and 77) were made on the
+base before the mend and are gone with the build folder of that machine; their sign-off runs
+71 and 78 judged those layouts and no longer describe a shipping revision.
 
-The own checks of a revision (Vt mix, scan shift, four-state reset) ran on its final layout
-with its sign-off run; floorplan, clock report and densest-tile drop belong to the base's
-layout, which the revisions keep (`frozen`, `clocks` and `ir` of their sign-off runs).
+| Target | Limit | base (runs 80 and 81) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open only `rtl` (`tool:` row) (run 81, 9f9bfcf) |
+| Setup at SS | WNS >= 0 | +0.2 ps (run 81) |
+| Hold at FF | WNS >= 0 | +5.2 ps (run 81) |
+| Lookups, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36; 1.79 and 3.57 scaled |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | sign-off `clocks` passes 16 of 16; the project's clock report misses: 31.9 ps at SS, 30.1 at TT, 29.1 at FF (open item) |
+| Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 (`scripts/vt_mix.py`) |
+| Scan shift through every chain | 16 chains | 5,907 flops, longest 392, SRAM words kept (`make scan-shift`) |
+| Four-state reset | no control output unknown | passes, 200 cycles (`scripts/reset_xcheck.sh`) |
+
+The own checks (Vt mix, scan shift, four-state reset, floorplan, clock report, densest tile)
+ran on run 80's layout beside run 81.
 
 ## Targets and results of the base
 
-Figures come from the runs in `runs/README.rst`. The base's layout figures are from runs 65
-and 66 at commit 813de0a (the whole flow from an empty build folder, then `signoff run` with
-`--record` and the project's own checks); earlier figures name their run. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty,
-and hold at FF. The SRAM views are typical only, so paths through the SRAMs and the SRAMs'
-power are estimates.
+Figures come from run 80 (the whole flow from synthesis, 11 threads) and its sign-off run 81
+(`signoff run signoff/teulon_urpf.toml --record -j 12`), with the project's own checks on the
+same layout. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs
+and 30 ps of setup uncertainty, and hold at FF. The SRAM views are typical only, so paths
+through the SRAMs and the SRAMs' power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +5.1 ps at SS, hold +1.6 ps at FF, func and shift | run 66 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 26.0 ps at SS, 24.0 at TT, 23.6 at FF; sign-off `clocks` (port skew, clock slew) passes 16 of 16 | run 66, `scripts/clock_report.tcl` |
-| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 32.7 to 66.2 ps at SS, 12.3 to 42.1 at FF; the window read again with the kit's resistances is narrower (open item) | run 66, `scripts/clock_report.tcl` |
-| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.10% VDD, 1.09% VSS; worst point 1.20% and 1.91% (vectorless) | run 66, `scripts/ir_tile.tcl` |
-| Vt mix | SLVT <= 35% of cells | 19.38% of 62,492 cells in the final netlist | run 66, `scripts/vt_mix.py` |
-| Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 66, `scripts/check_floorplan.py` |
-| Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.09 x 328.86 um (77,639.9 um2) | run 66 |
-| Macro channels | >= 12 um | 12.91 um | run 66, `scripts/check_floorplan.py` |
-| Size | about 50,000 cells | 54,847 synthesized on the frozen RTL, `N_SLOTS` = 8 | run 66 |
-| DRC and LVS | no class of error beyond a stock block's | `lvs`, `drc` (3 of 3) and `routing` (6 of 6) pass; the corner-spacing faults of runs 47 to 56 went with the ECO route in the whole database (run 59) | run 66 |
-| Detailed routing time | under two hours (closure aim) | 1 h 17 min on 10 threads; 2 h 05 min with the same figures on the slower machine of run 67 | runs 65 and 67 |
-| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 66, bench `+test=workload` |
-| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 66, bench `+test=workload` |
-| IPv4 pair latency, from the transfer edge to the first edge that samples `res_valid` high | <= 32 cycles | 30 at most: 29 without bank conflicts (specification, Latency), one more when both result words are different words of one result bank | run 66, bench `+test=latency` |
-| IPv6 pair latency, counted the same way | <= 66 cycles | 58 at most: 57 without bank conflicts, one more as for IPv4 | run 66, bench `+test=latency` |
-| Trie step | <= 5 cycles | 4 | run 66, bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 66, `scripts/scan_shift.sh` |
-| Reset | no control output unknown after reset | passes, 200 cycles | run 66, `scripts/reset_xcheck.sh` |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +0.2 ps at SS, hold +5.2 ps at FF, func and shift | run 81 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | sign-off `clocks` (port skew, clock slew) passes 16 of 16; the clock report reads 31.9 ps at SS, 30.1 at TT and 29.1 at FF from the mean, over the target at SS and TT (open item) | runs 80 and 81, `scripts/clock_report.tcl` |
+| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 24.9 to 67.1 ps at SS, 12.9 to 43.1 at FF; the window read again with the kit's resistances is narrower (open item) | run 80, `scripts/clock_report.tcl` |
+| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.13% VDD, 1.15% VSS; worst point 1.37% and 1.65% (vectorless) | run 80, `scripts/ir_tile.tcl` |
+| Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 cells in the final netlist | run 80, `scripts/vt_mix.py` |
+| Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 80, `scripts/check_floorplan.py` |
+| Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.09 x 328.86 um (77,639.9 um2) | run 80 |
+| Macro channels | >= 12 um | 12.91 um | run 80, `scripts/check_floorplan.py` |
+| Size | about 50,000 cells | 54,851 synthesized, `N_SLOTS` = 8 | run 80 |
+| DRC and LVS | no class of error beyond a stock block's | `lvs` (7 of 7), `drc` (3 of 3) and `routing` (6 of 6) pass | run 81 |
+| Detailed routing time | under two hours (closure aim) | 58 min 25 s on 11 threads, passes 23,651, 4,627, 3,848, 96, 10, 10 and 0 violations | run 80 |
+| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 81, bench `+test=workload` |
+| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 81, bench `+test=workload` |
+| IPv4 pair latency, from the transfer edge to the first edge that samples `res_valid` high | <= 32 cycles | 30 at most: 29 without bank conflicts (specification, Latency), one more when both result words are different words of one result bank | run 81, bench `+test=latency` |
+| IPv6 pair latency, counted the same way | <= 66 cycles | 58 at most: 57 without bank conflicts, one more as for IPv4 | run 81, bench `+test=latency` |
+| Trie step | <= 5 cycles | 4 | run 81, bench `+test=latency` |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 80, `scripts/scan_shift.sh` |
+| Reset | no control output unknown after reset | passes, 200 cycles | run 80, `scripts/reset_xcheck.sh` |
 
 ## Status
 
-No revision is signed off: none has a SIGNOFF PASS verdict. Figures come from the runs named in
-each row; the README's text was written at the commit that holds it, and the runs' commits are
-in `runs/README.rst`.
-
-- `base`: the whole flow from an empty build folder (run 65, commit 813de0a) and its sign-off
-  run (run 66, `signoff run signoff/teulon_urpf.toml --record -j 6`) end SIGNOFF OPEN: 24
-  checks pass, and the open ones (bench, coverage, mutants and gatesim on the base RTL's
-  `res_valid` erratum, and the `tool:` row of `rtl`) are rows of `signoff/pending`. Run 67
-  built the base again from an empty build folder on a replaced, slower machine, with the same
-  figures at every stage; its layout, the start of `eco1`, was not signed off on its own.
-- `eco1`: made by script on run 67's layout (run 68), signed off by run 71 (`signoff run ...
-  -D rev=eco1 --record -j 7`): SIGNOFF OPEN, 28 checks pass; open are `rtl` (its `tool:` row)
-  and `slack`, the listed miss of the update yield (-293.8 ps at SS, -7.9 ps at TT, -23.4 ps
-  at `req_ready`; three rows of `signoff/pending`, `runs/eco1_timing.rst`).
-- `eco2`: the first layout (run 70) read the new flag wrong, since the ECO plan took four of
-  the new read bits for unchanged, and the second (run 73) never cleared the count on a write,
-  since the plan took the count's clear for absent; sign-off's `equiv` and the gate-level bench
-  found both (runs 72 and 74, each stopped once they had failed), and the plan's matching was
-  mended at its cause (commits 10df0f5 and 27038ea; eco1's plan stays the same file). Run 75's
-  layout passed `equiv` and `gatesim` in its sign-off run 76, which ended SIGNOFF FAIL on
-  `slack`: six new loads on the core reset net made eco1's miss 21 ps worse. The ECO's repair
-  now buffers new loads off a start net that misses setup (commit 4a20622, eco2 only); run 77
-  made eco2 with it (153 cells added, 72 removed) and its sign-off run 78 (`signoff run ... -D
-  rev=eco2 --record -j 12`) ends SIGNOFF OPEN: 28 checks pass, open are `rtl` (its `tool:` row)
-  and `slack`, eco1's listed miss within 3 ps (-296.7 ps at SS, -8.4 ps at TT, -25.7 ps at
-  `req_ready`; three rows of `signoff/pending`).
+No revision is signed off: none has a SIGNOFF PASS verdict. The README's figures come from
+runs 80 and 81 (commits 97e8438 and 9f9bfcf); the text was written at the commit that holds it.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
   self-checking testbench; review findings with their bench checks (`doc/design_review.rst`).
+- The reset handshakes of every revision: no port completes a transfer while the logic behind
+  it is in reset (bench runs `result_reset` and `apb_read_reset`, which fail on the RTL before
+  the mend).
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
   clock trees, global and detailed routing, fill, the route ECO, route fix, ECO route and SRAM
   clock trim, GDS and hand-off views, all from `make`.
-- In run 66 (`base`), `slack` (36 of 36), `clocks` (16 of 16), `drc` (3 of 3), `routing` (6 of
-  6), `electrical`, `parasitics`, `lvs`, `grid`, `ir`, `power`, `placement`, `macros`,
-  `equiv`, `crossings`, `constrained`, `exceptions`, `sdc` and `goals` pass.
-- In run 78 (`eco2`) as in run 71 (`eco1`), every check but `rtl` and `slack` passes, among them `bench`,
-  `coverage`, `mutants`, `gatesim` (24 of 24), `equiv`, `frozen`, `drc`, `lvs`, `routing`,
-  `electrical`, `clocks` and `ir`.
-- Both ECOs are made by script on the routed layout before them, within 300 cells, with their
-  new registers on existing clock leaves and scan chains (runs 68 and 75); the scan shift
-  passes through every chain of `eco1` (run 71) and of `eco2` (run 77's layout, with run 78).
-- Own checks on run 65's layout: floorplan, Vt mix, four-state reset, scan shift through all
-  16 chains, the clock report (port registers and every SRAM clock pin inside the
-  specification's window) and the densest tile's static drop.
-- Hand-off views of `base`, `eco1` and `eco2` (`make views`, `make REV=eco1 views`, `make
-  REV=eco2 views` on run 77's layout): GDS, LEF abstract,
-  Liberty at SS, TT and FF (one session a corner, from constraints without a driving cell),
-  final netlist, SPEF and the SDC of each mode.
-- Detailed routing takes 1 h 17 min on 10 threads (run 65), inside the two-hour aim, and the
-  ECO route in the whole database (from commit 6d55b15) leaves no corner-spacing fault.
-- CI (`make ci`: model, bench, coverage and mutants on the RTL, the benches of `eco1` and
-  `eco2` on their patched RTL, and the flow through global placement with the early sign-off,
-  floorplan, scan shift, Vt mix and four-state reset checks) passed in a fresh clone with an
-  empty HOME at commit 19629e1 in 16 minutes, inside the 20-minute aim. The CI service passed
-  at commit c6423cd in 2,239 s (37 min), over that aim on its machine; that time was not
-  broken down by step.
+- In run 81 (`base`): every check but `rtl` passes, 28 in all, among them `bench` (16 of 16), `coverage`, `mutants`, `gatesim` (24 of 24), `equiv`, `slack` (36 of 36), `clocks` (16 of 16), `crossings`, `drc`, `lvs`, `routing`, `electrical`, `grid`, `ir` and `power` (118.1 mW).
+- Hand-off views of the base on run 80's layout (`make views`): GDS, LEF abstract, Liberty at
+  SS, TT and FF (one session a corner, from constraints without a driving cell), final
+  netlist, SPEF and the SDC of each mode.
+- Detailed routing takes 58 min 25 s on 11 threads (run 80), inside the two-hour aim.
+- CI (`make ci`: model, bench, coverage and mutants on the RTL of `base`, `eco1` and `eco2`,
+  and the flow through global placement with the early sign-off, floorplan, scan shift, Vt mix
+  and four-state reset checks). The CI service passed at commit c6423cd in 2,239 s (37 min),
+  before coverage and mutants of `eco1` and `eco2` joined it; each of those adds about 5 to 6
+  minutes of mutants on 4 threads here. CI at the present commit was not timed here, since the
+  flow's build folder was in use.
 
 Open:
-- `base`: `bench`, `coverage`, `mutants` and `gatesim` (`signoff/pending`): the base RTL's
-  `res_valid` erratum, which the run `scan_reset` finds and revision `eco1` fixes.
-- `rtl` (`signoff/pending`, a `tool:` row, tried again in runs 53, 66 and 71 with signoff
-  1.6d): 16 of 5,680 registers (`lookup_ctx` of each node bank; 16 of 5,684 in `eco1`) differ
-  on the final netlist, which `equiv` proves equal to the synthesized netlist, and `make
-  rtl-synth` passes `rtl` on the synthesized netlist of `base`, `eco1` and `eco2`.
-- `eco1` and `eco2` setup: -293.8 ps at SS (run 71) and -296.7 ps (run 78), because the update yield puts the lookups' bank
-  arbitration in front of the write's grant; three different RTL attempts (runs 41 to 43) did
-  not remove it, and closing it needs a registered grant, which changes the revision's
-  specification, or more than the ECO's 300 cells (`runs/eco1_timing.rst`).
+- `base`, port registers against the mean clock arrival (the project's clock report, a row of
+  `signoff/pending`): 31.9 ps at SS and 30.1 ps at TT against 30 ps on run 80's layout. The
+  setup trim had moved a clock buffer (`clkbuf_4_0_0_clk_regs`) to SLVT; from commit 3bdf534
+  it leaves the clock network alone, and on run 80's parasitics it then ends at +3.1 ps with
+  six data cells, but the layout and its sign-off were not made again. `make final` and the
+  sign-off run are the next step.
+- `rtl` (`signoff/pending`, a `tool:` row, tried again in run 81 with signoff 1.6d): the same
+  16 `lookup_ctx` registers of the node banks differ on the final netlist, which `equiv`
+  proves equal to the synthesized netlist, as in runs 53, 66, 71, 76 and 78.
+- `eco1` and `eco2` are to be made again on run 80's layout, then signed off. On the base
+  before the mend both missed setup by -293.8 ps (run 71) and -296.7 ps (run 78) at SS, the
+  listed miss of the update yield, which puts the lookups' bank arbitration in front of the
+  write's grant; three different RTL attempts (runs 41 to 43) did not remove it, and closing
+  it needs a registered grant, which changes the revision's specification, or more than the
+  ECO's 300 cells (`runs/eco1_timing.rst`). The pending rows of their slack still carry the
+  figures of runs 71 and 78 and must be brought to the new layouts' runs. The ECO timing stage
+  now lists every endpoint that misses setup on a path through a revision's new cells (commit
+  24bf5bf), so that eco2's own misses can be told from eco1's.
 - SRAM clock window: read again with the kit's resistances on run 50's layout, the node
-  banks' overlap window is -24 to 53 ps at SS, and nine banks lie between 56 and 75 ps, each
+  banks' overlap window is -24 to 53 ps at SS, and nine banks lay between 56 and 75 ps, each
   inside the range of its own paths; the check keeps the specification's window until the tree
   is built again (specification, Clock trees).
 - The ECO plan matches nets by random signatures; a changed function that reads no new
   register and differs only under a rare decode can still be taken for unchanged, and only
   sign-off's `equiv` and the gate-level bench find it (runs 72 and 74).
 - `make signoff` (all three revisions in one run from an empty build folder) has not been run
-  end to end: the revisions' layouts and sign-off runs were made stage by stage (runs 65 to
-  78). On this machine the chain adds up to about 10 hours (the base to GDS 4 h 33 min in run
-  67, each ECO 66 to 85 min in runs 68, 73 and 77, each sign-off run 78 to 93 min in runs 71,
-  76 and 78),
-  against the six-hour aim.
-- Release 1.0 is tagged with open items (section Release 1.0): no revision has SIGNOFF PASS, so `signoff
-  run ... --release` was not run.
+  end to end. On these machines the chain adds up to about 7 to 10 hours (the base to GDS in
+  2 h 15 min in run 80, each ECO 66 to 85 min in runs 68, 73 and 77, each sign-off run about
+  an hour), against the six-hour aim.
+- CI time on the CI service (37 min at c6423cd, more with the revisions' mutants) against the
+  20-minute aim.
 
 ## Release 1.0
 
-Tag `v1.0`. Three revisions, each with its GDS, netlist, SPEF, SDC of each mode, LEF abstract
-and Liberty at SS, TT and FF from `make`, and its own whole sign-off run:
-
-| Revision | What it is | Verdict | Open items |
-|---|---|---|---|
-| `base` | frozen RTL to GDS | SIGNOFF OPEN (run 66, 813de0a) | the `res_valid` erratum (bench `scan_reset`, and with it coverage, mutants and gatesim), fixed in `eco1`; `rtl` `tool:` row (16 `lookup_ctx` registers) |
-| `eco1` | update yield, ECO of the routed base | SIGNOFF OPEN (run 71, 6d65ecc) | setup -293.8 ps at SS, -7.9 ps at TT, -23.4 ps at `req_ready` (listed miss); `rtl` `tool:` row |
-| `eco2` | default-route telemetry, ECO of the routed `eco1` | SIGNOFF OPEN (run 78, c45a296) | setup -296.7 ps at SS, -8.4 ps at TT, -25.7 ps at `req_ready` (eco1's miss); `rtl` `tool:` row |
-
-No revision is signed off. Also open: the SRAM clock window read again with the kit's
-resistances, the ECO plan's matching by simulation, CI time on the CI service (37 min), and
-`make signoff` from an empty build folder, which was not run end to end: the layouts and
-sign-off runs come from runs 65 to 78, stage by stage.
+Tag `v1.0` (commit eb2a4b7) holds the three revisions as they were before the reset mend, none
+signed off. The layouts of that tag are not in the build folder any more; `make` at the tag
+rebuilds them.
 
 ## Layout of the repository
 
