@@ -1,7 +1,7 @@
 # Teulon-URPF physical flow: clock tree, routing, final database and hand-off views
 # Included after flow/flow.mk, whose variables it uses.
 
-TYPICAL_LIBS := $(call kit_libs,TT) $(LIB_DIR)/fakeram_256x128.lib
+export TYPICAL_LIBS := $(call kit_libs,TT) $(LIB_DIR)/fakeram_256x128.lib
 KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON_EXE ?= python3
 KLAYOUT ?= klayout

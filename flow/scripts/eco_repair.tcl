@@ -133,7 +133,7 @@ puts "eco repair: $far_inputs inverters for far inputs"
 # start layout's failing path then sees one input pin more instead of the
 # new loads and their wire (run 76: six new loads on core_rst, four of the
 # plan's and two far-input inverters, cost the start layout's worst path
-# 21 ps at SS). A revision sets ECO_ISOLATE; eco1 was made without it.
+# 21 ps at SS). A revision sets ECO_ISOLATE to 1; eco1 is made without it.
 proc slack_ps {pin_name side} {
   set value [get_property [sta::find_pin $pin_name] slack_$side]
   if {$value eq ""} {
@@ -148,7 +148,7 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 set isolated 0
-if {$corner eq "slow" && [info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE)} {
+if {$corner eq "slow" && [info exists ::env(ECO_ISOLATE)] && $::env(ECO_ISOLATE) eq "1"} {
   # room that a moved load must have, for the buffer and its wire
   set isolate_room 30.0
   estimate_parasitics -placement

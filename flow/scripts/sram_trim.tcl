@@ -76,12 +76,16 @@ if {$::env(TRIM_MODE) eq "apply"} {
   exit
 }
 
-define_corners slow fast
+define_corners slow fast typical
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
 }
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
+}
+# The typical corner serves only the port-register trim below.
+foreach lib $::env(TYPICAL_LIBS) {
+  read_liberty -corner typical $lib
 }
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -95,6 +99,7 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 read_spef -corner slow $work/trim.spef
 read_spef -corner fast $work/trim.spef
+read_spef -corner typical $work/trim.spef
 report_parasitic_annotation
 
 source [file dirname [info script]]/clock_tree.tcl
@@ -160,6 +165,128 @@ foreach entry $trims {
   replace_cell [sta_inst $name] $master_name
 }
 
+# Port registers on the routed layout
+# Every register on a west or north port path sits within 30 ps of the mean
+# clock arrival of the registers at every corner (specification, Clock
+# trees). The tree stage places them so, but the route ECO's Vt swaps and
+# the routed wires move them by a few ps: run 80's final layout had
+# u_upd_port/fence_mask[7] 31.7 ps and u_req_intake/input_valid 31.5 ps
+# after the mean at SS (30.0 ps at TT), on leaves whose siblings sit 20 ps
+# earlier. While the port register farthest from the mean lies beyond the
+# aim (28.5 ps) at any corner, each clock buffer above it, from its leaf up
+# to four levels, is tried at the other Vt of the same size, the faster one
+# for a late register and the slower one for an early register. The two Vt
+# share one layout, so no wire changes. A swap counts where it lowers the
+# sum of the port registers' distances beyond the aim without moving the
+# farthest one out; of those, the one that leaves the farthest port register
+# nearest the mean is taken, where every SRAM clock pin stays 1 ps inside
+# its window (or as far inside as before, if less), the worst hold slack at
+# FF stays at or above the smaller of its reading before and the hold
+# margin, and the worst setup slack at SS drops by at most 5 ps (the setup
+# trim below follows). The SRAM trim above was judged against the mean
+# before these swaps, which move it by a fraction of a ps. Up to six swaps.
+set port_aim 28.5
+proc worst_slack_ps {corner kind} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
+}
+proc negative_slack_ps {corner kind} {
+  return [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $kind]}]
+}
+set port_pins [port_register_clock_pins]
+proc port_worst {} {
+  set means {}
+  dict for {corner figures} [arrival_summary [flop_clock_pins]] {
+    dict set means $corner [lindex $figures 0]
+  }
+  set ::flop_mean $means
+  set worst [list -1.0 "" "" 0.0 0.0]
+  set excess 0.0
+  foreach pin $::port_pins {
+    dict for {corner time} [clock_arrivals $pin] {
+      set offset [expr {$time - [dict get $means $corner]}]
+      set excess [expr {$excess + max(0.0, abs($offset) - $::port_aim)}]
+      if {abs($offset) > [lindex $worst 0]} {
+        set worst [list [expr {abs($offset)}] $pin $corner $offset]
+      }
+    }
+  }
+  lappend worst $excess
+  return $worst
+}
+proc sram_margin_least {} {
+  set least 1e9
+  foreach iterm [sram_clock_pins] {
+    set least [expr {min($least, [lindex [sram_margin $iterm] 0])}]
+  }
+  return $least
+}
+# clock buffers and inverters above a register's clock pin, leaf first
+proc clock_buffers_above {pin levels} {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm CLK]
+  set found {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} break
+    lappend found $cell
+    set iterm [$cell findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
+  }
+  return $found
+}
+set port_swaps {}
+set hold_start [worst_slack_ps fast min]
+set hold_least [expr {min($hold_start, 5.0)}]
+port_worst
+set sram_least [expr {min([sram_margin_least], 1.0)}]
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [port_worst] distance pin corner offset excess
+  puts [format "port trim: farthest port register %s, %+.1f ps from the mean at %s (%.1f ps beyond the aim in all)" \
+    [get_full_name $pin] $offset $corner $excess]
+  if {$distance <= $port_aim} break
+  set setup_before [worst_slack_ps slow max]
+  set best {}
+  foreach cell [clock_buffers_above $pin 4] {
+    set master [[$cell getMaster] getName]
+    if {$offset > 0} {
+      if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+      set candidate "${base}_ASAP7_75t_SL"
+    } else {
+      if {![regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} continue
+      set candidate "${base}_ASAP7_75t_L"
+    }
+    if {[$db findMaster $candidate] eq "NULL"} continue
+    set sta_cell [sta::find_instance [$cell getName]]
+    replace_cell $sta_cell $candidate
+    lassign [port_worst] score - - - score_excess
+    set setup [worst_slack_ps slow max]
+    set hold [worst_slack_ps fast min]
+    set sram [sram_margin_least]
+    replace_cell $sta_cell $master
+    port_worst
+    puts [format "port trim:   %s %s to %s: farthest %.1f ps (%.1f beyond the aim), setup %.1f ps at SS, hold %.1f ps at FF, SRAM margin %.1f ps" \
+      [$cell getName] $master $candidate $score $score_excess $setup $hold $sram]
+    if {$score <= $distance && $score_excess < $excess - 0.05 && $setup >= $setup_before - 5.0 && $hold >= $hold_least \
+        && $sram >= $sram_least && ($best eq {} || $score < [lindex $best 2] \
+        || ($score == [lindex $best 2] && $score_excess < [lindex $best 3]))} {
+      set best [list [$cell getName] $candidate $score $score_excess]
+    }
+  }
+  if {$best eq {}} {
+    puts "port trim: no clock buffer above it brings it nearer"
+    break
+  }
+  lassign $best name candidate score score_excess
+  replace_cell [sta::find_instance $name] $candidate
+  lappend port_swaps [list $name $candidate]
+  puts [format "port trim: %s to %s, farthest port register %.1f ps from the mean (%.1f ps beyond the aim in all)" \
+    $name $candidate $score $score_excess]
+}
+puts [format "port trim: %d clock buffers moved to another Vt" [llength $port_swaps]]
+
 # Setup on the routed layout
 # The ECO route moves wires of the changed nets and their neighbours, so the
 # routed layout's setup can differ by a few ps from the route ECO's reading
@@ -173,12 +300,6 @@ foreach entry $trims {
 # then read again, up to 20 times.
 set setup_margin 3.0
 set hold_margin 5.0
-proc worst_slack_ps {corner kind} {
-  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
-}
-proc negative_slack_ps {corner kind} {
-  return [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $kind]}]
-}
 # The path's cells as the database names them.
 proc data_cells {path_end} {
   set cells {}
@@ -254,7 +375,7 @@ if {[worst_slack_ps slow max] < 0} {
 # The netlist read here escapes the hierarchy's '/' in a flat name, which the
 # routed database keeps plain.
 set stream [open $::env(TRIM_LIST) w]
-foreach entry [concat $trims $setup_swaps] {
+foreach entry [concat $trims $port_swaps $setup_swaps] {
   lassign $entry name master_name
   puts $stream [list [string map {"\\/" "/"} $name] $master_name]
 }
