@@ -393,7 +393,9 @@ budgets that the tree will give.
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay is
 not charged to the port paths. Every register on a west or north port path must sit on a leaf
-within 30 ps of that mean at every corner.
+within 30 ps of that mean at every corner. On the routed layout, a clock buffer above a port
+register that lies beyond 28.5 ps of the mean is moved to the other Vt of its footprint, which
+changes no wire.
 
 Every register resets synchronously, since no ASAP7 scan flip-flop has an asynchronous
 reset. Each domain has a reset synchronizer of two flip-flops; ``scan_mode`` holds the

@@ -87,6 +87,9 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 80   97e8438  8      global route  7.0       0.0       5.8            0         -    -           reset_mend.rst
 80   9f9bfcf  8      whole flow    0.2       -         5.2            0         0    -           reset_mend.rst
 81   9f9bfcf  8      sign-off      0.2       -         5.2            -         0    -           reset_mend.rst
+83   77b3c0e  8      trim, final   3.1       -         5.2            -         -    -           port_trim.rst
+86   76f1df0  8      trim, final   3.1       -         5.2            -         -    -           port_trim.rst
+87   76f1df0  8      sign-off      3.1       -         5.1            -         0    -           port_trim.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -231,4 +234,9 @@ Run 76 is the whole sign-off run of run 75's layout: SIGNOFF FAIL on ``slack`` a
 listed miss, 21 ps worse through six new loads on the core reset net), with ``equiv`` and
 ``gatesim`` passing; run 77 makes eco2 a fourth time with those loads behind one buffer, and run 78, its sign-off
 run, ends SIGNOFF OPEN with eco1's listed miss (``eco2.rst``).
+Runs 79 to 81 rebuild the base on the mended RTL and sign it off (``reset_mend.rst``).
+Run 83 makes the trims and final files of run 80's routed layout again, and run 86 adds the
+port-register trim; run 87 signs run 86's layout off (``port_trim.rst``). Run 84, the sign-off
+of run 83's layout, was stopped after ten minutes once run 83's clock report had failed, and
+run 85, eco1's edits on that layout, was not carried on; neither has a row.
 

@@ -11,13 +11,13 @@ teulon_urpf-base,core_area_um2,75218
 teulon_urpf-base,die_area_um2,77639.9
 teulon_urpf-base,excepted_endpoints,3378
 teulon_urpf-base,exceptions,16
-teulon_urpf-base,hold_slack_ns,0.00518
+teulon_urpf-base,hold_slack_ns,0.005103
 teulon_urpf-base,ipv4_cycles_per_pair_at_12_slots,1.79333
 teulon_urpf-base,ipv6_cycles_per_pair_at_12_slots,3.57333
 teulon_urpf-base,max_delays_ns,1
 teulon_urpf-base,period_ns,1
-teulon_urpf-base,power_mw,118.135
-teulon_urpf-base,setup_slack_ns,0.000169
+teulon_urpf-base,power_mw,118.137
+teulon_urpf-base,setup_slack_ns,0.00315
 teulon_urpf-base,synth_cells,54851
 teulon_urpf-base,timed_endpoints,29919
 teulon_urpf-base,wire_length_um,930498

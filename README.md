@@ -9,8 +9,9 @@ discard rule to the destination, and returns a 32-bit verdict. It is built flat 
 
 ![Final layout of run 80 (cells only, routing not drawn): SRAM macros in grey-blue, node-bank decoders (orange) in the macro channels, walk slots (green), request crossbar (red), response crossbar (blue), result fetch (light blue), verdict (pink), intake (yellow) and update port (brown) at the west edge](runs/final_run80.png)
 
-Final layout of the base, run 80, cells coloured by unit (made by `scripts/layout_picture.py`
-from the final DEF). The ECO revisions add at most 300 cells to it and are not drawn.
+Final layout of the base, cells coloured by unit (made by `scripts/layout_picture.py` from the
+final DEF of run 80; run 86 changed only the Vt of five of its cells). The ECO revisions add at
+most 300 cells to it and are not drawn.
 
 ## Revisions
 
@@ -24,60 +25,63 @@ The RTL of every revision was mended at commit 97e8438: `res_valid` is gated wit
 reset in the base too, the core half of the register crossing is reset from the APB slave's
 synchronized reset, and the APB outputs are gated with the slave's reset (interface
 specification, Resets; `runs/reset_mend.rst`). The base was built again on that RTL (run 80,
-commit 9f9bfcf for the route fix and the stages after it) and signed off by run 81. `eco1` and
-`eco2` have not yet been made on run 80's layout. Their benches, coverage and mutants pass on
+commit 9f9bfcf for the route fix and the stages after it), its trims were made again with the
+port-register clock trim (run 86, commit 76f1df0, `runs/port_trim.rst`), and run 87 signed it
+off. `eco1` and `eco2` have not yet been made on run 86's layout. Their benches, coverage and mutants pass on
 the mended RTL (`make REV=eco1 revision-function` and `REV=eco2`, 16 of 16 bench items, 3 of 3
 coverage items, 2 of 2 mutant items each). Their last layouts (runs 68 and 77) were made on the
 base before the mend and are gone with the build folder of that machine; their sign-off runs
 71 and 78 judged those layouts and no longer describe a shipping revision.
 
-| Target | Limit | base (runs 80 and 81) |
+| Target | Limit | base (runs 86 and 87) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open only `rtl` (`tool:` row) (run 81, 9f9bfcf) |
-| Setup at SS | WNS >= 0 | +0.2 ps (run 81) |
-| Hold at FF | WNS >= 0 | +5.2 ps (run 81) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open only `rtl` (`tool:` row) (run 87, 76f1df0) |
+| Setup at SS | WNS >= 0 | +3.1 ps (run 87) |
+| Hold at FF | WNS >= 0 | +5.1 ps (run 87) |
 | Lookups, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36; 1.79 and 3.57 scaled |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | sign-off `clocks` passes 16 of 16; the project's clock report misses: 31.9 ps at SS, 30.1 at TT, 29.1 at FF (open item) |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 28.2 ps at SS, 27.6 at TT, 27.9 at FF (`scripts/clock_report.tcl`); sign-off `clocks` passes 16 of 16 |
 | Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 (`scripts/vt_mix.py`) |
 | Scan shift through every chain | 16 chains | 5,907 flops, longest 392, SRAM words kept (`make scan-shift`) |
 | Four-state reset | no control output unknown | passes, 200 cycles (`scripts/reset_xcheck.sh`) |
 
-The own checks (Vt mix, scan shift, four-state reset, floorplan, clock report, densest tile)
-ran on run 80's layout beside run 81.
+The own checks (Vt mix, scan shift, four-state reset, clock report, densest tile) ran on run
+86's layout beside run 87; the floorplan check ran on run 80's placement, which run 86 keeps.
 
 ## Targets and results of the base
 
-Figures come from run 80 (the whole flow from synthesis, 11 threads) and its sign-off run 81
-(`signoff run signoff/teulon_urpf.toml --record -j 12`), with the project's own checks on the
-same layout. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs
+Figures come from run 80 (the whole flow from synthesis, 11 threads), run 86 (its trims and
+final files made again at commit 76f1df0) and its sign-off run 87 (`signoff run
+signoff/teulon_urpf.toml --record -j 8`), with the project's own checks on run 86's layout. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs
 and 30 ps of setup uncertainty, and hold at FF. The SRAM views are typical only, so paths
 through the SRAMs and the SRAMs' power are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +0.2 ps at SS, hold +5.2 ps at FF, func and shift | run 81 |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | sign-off `clocks` (port skew, clock slew) passes 16 of 16; the clock report reads 31.9 ps at SS, 30.1 at TT and 29.1 at FF from the mean, over the target at SS and TT (open item) | runs 80 and 81, `scripts/clock_report.tcl` |
-| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 24.9 to 67.1 ps at SS, 12.9 to 43.1 at FF; the window read again with the kit's resistances is narrower (open item) | run 80, `scripts/clock_report.tcl` |
-| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.13% VDD, 1.15% VSS; worst point 1.37% and 1.65% (vectorless) | run 80, `scripts/ir_tile.tcl` |
-| Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 cells in the final netlist | run 80, `scripts/vt_mix.py` |
+| Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +3.1 ps at SS, hold +5.1 ps at FF, func and shift | run 87 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 28.2 ps at SS, 27.6 at TT and 27.9 at FF from the mean; sign-off `clocks` (port skew, clock slew) passes 16 of 16 | runs 86 and 87, `scripts/clock_report.tcl` |
+| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 24.6 to 66.9 ps at SS, 12.8 to 43.0 at FF; the window read again with the kit's resistances is narrower (open item) | run 86, `scripts/clock_report.tcl` |
+| Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.13% VDD, 1.15% VSS; worst point 1.37% and 1.65% (vectorless) | run 86, `scripts/ir_tile.tcl` |
+| Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 cells in the final netlist | run 86, `scripts/vt_mix.py` |
 | Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 80, `scripts/check_floorplan.py` |
 | Outline | 1.4:1, long side west | core 231.77 x 324.54 um (1.400:1), die 236.09 x 328.86 um (77,639.9 um2) | run 80 |
 | Macro channels | >= 12 um | 12.91 um | run 80, `scripts/check_floorplan.py` |
 | Size | about 50,000 cells | 54,851 synthesized, `N_SLOTS` = 8 | run 80 |
-| DRC and LVS | no class of error beyond a stock block's | `lvs` (7 of 7), `drc` (3 of 3) and `routing` (6 of 6) pass | run 81 |
+| DRC and LVS | no class of error beyond a stock block's | `lvs` (7 of 7), `drc` (3 of 3) and `routing` (6 of 6) pass | run 87 |
 | Detailed routing time | under two hours (closure aim) | 58 min 25 s on 11 threads, passes 23,651, 4,627, 3,848, 96, 10, 10 and 0 violations | run 80 |
-| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 81, bench `+test=workload` |
-| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 81, bench `+test=workload` |
-| IPv4 pair latency, from the transfer edge to the first edge that samples `res_valid` high | <= 32 cycles | 30 at most: 29 without bank conflicts (specification, Latency), one more when both result words are different words of one result bank | run 81, bench `+test=latency` |
-| IPv6 pair latency, counted the same way | <= 66 cycles | 58 at most: 57 without bank conflicts, one more as for IPv4 | run 81, bench `+test=latency` |
-| Trie step | <= 5 cycles | 4 | run 81, bench `+test=latency` |
-| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 80, `scripts/scan_shift.sh` |
-| Reset | no control output unknown after reset | passes, 200 cycles | run 80, `scripts/reset_xcheck.sh` |
+| IPv4 throughput, scaled to 12 slots | <= 3 cycles per pair | 2.69 at 8 slots, 1.79 scaled | run 87, bench `+test=workload` |
+| IPv6 throughput, scaled to 12 slots | <= 6 cycles per pair | 5.36 at 8 slots, 3.57 scaled | run 87, bench `+test=workload` |
+| IPv4 pair latency, from the transfer edge to the first edge that samples `res_valid` high | <= 32 cycles | 30 at most: 29 without bank conflicts (specification, Latency), one more when both result words are different words of one result bank | run 87, bench `+test=latency` |
+| IPv6 pair latency, counted the same way | <= 66 cycles | 58 at most: 57 without bank conflicts, one more as for IPv4 | run 87, bench `+test=latency` |
+| Trie step | <= 5 cycles | 4 | run 87, bench `+test=latency` |
+| Scan | 16 chains, chain 15 on pclk | 16 chains, 5,907 flops, longest 392; shifted through the final netlist with every SRAM word kept | run 86, `scripts/scan_shift.sh` |
+| Reset | no control output unknown after reset | passes, 200 cycles | run 86, `scripts/reset_xcheck.sh` |
 
 ## Status
 
-No revision is signed off: none has a SIGNOFF PASS verdict. The README's figures come from
-runs 80 and 81 (commits 97e8438 and 9f9bfcf); the text was written at the commit that holds it.
+No revision is signed off: none has a SIGNOFF PASS verdict. The base meets every target, and
+its verdict is SIGNOFF OPEN on the `tool:` row of `rtl` alone. The README's figures come from
+runs 80, 86 and 87 (commits 97e8438, 9f9bfcf and 76f1df0); the text was written at the commit
+that holds it.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
@@ -86,31 +90,26 @@ Closed:
   it is in reset (bench runs `result_reset` and `apb_read_reset`, which fail on the RTL before
   the mend).
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
-  clock trees, global and detailed routing, fill, the route ECO, route fix, ECO route and SRAM
-  clock trim, GDS and hand-off views, all from `make`.
-- In run 81 (`base`): every check but `rtl` passes, 28 in all, among them `bench` (16 of 16), `coverage`, `mutants`, `gatesim` (24 of 24), `equiv`, `slack` (36 of 36), `clocks` (16 of 16), `crossings`, `drc`, `lvs`, `routing`, `electrical`, `grid`, `ir` and `power` (118.1 mW).
-- Hand-off views of the base on run 80's layout (`make views`): GDS, LEF abstract, Liberty at
+  clock trees, global and detailed routing, fill, the route ECO, route fix, ECO route, the
+  SRAM, port-register and setup trims, GDS and hand-off views, all from `make`.
+- In run 87 (`base`): every check but `rtl` passes, 28 in all, among them `bench` (16 of 16), `coverage`, `mutants`, `gatesim` (24 of 24), `equiv`, `slack` (36 of 36), `clocks` (16 of 16), `crossings`, `drc`, `lvs`, `routing`, `electrical`, `grid`, `ir` and `power` (118.1 mW).
+- The base's own checks on run 86's layout: port registers within 28.2 ps of the mean clock
+  arrival at every corner, SRAM clock offsets, Vt mix, scan shift, four-state reset and the
+  densest tile.
+- Hand-off views of the base on run 86's layout (`make views`): GDS, LEF abstract, Liberty at
   SS, TT and FF (one session a corner, from constraints without a driving cell), final
   netlist, SPEF and the SDC of each mode.
 - Detailed routing takes 58 min 25 s on 11 threads (run 80), inside the two-hour aim.
 - CI (`make ci`: model, bench, coverage and mutants on the RTL of `base`, `eco1` and `eco2`,
   and the flow through global placement with the early sign-off, floorplan, scan shift, Vt mix
-  and four-state reset checks). The CI service passed at commit c6423cd in 2,239 s (37 min),
-  before coverage and mutants of `eco1` and `eco2` joined it; each of those adds about 5 to 6
-  minutes of mutants on 4 threads here. CI at the present commit was not timed here, since the
-  flow's build folder was in use.
+  and four-state reset checks). The CI service passed at commit 77b3c0e, with coverage and
+  mutants of `eco1` and `eco2`, in 930 s (15.5 min), inside the 20-minute aim.
 
 Open:
-- `base`, port registers against the mean clock arrival (the project's clock report, a row of
-  `signoff/pending`): 31.9 ps at SS and 30.1 ps at TT against 30 ps on run 80's layout. The
-  setup trim had moved a clock buffer (`clkbuf_4_0_0_clk_regs`) to SLVT; from commit 3bdf534
-  it leaves the clock network alone, and on run 80's parasitics it then ends at +3.1 ps with
-  six data cells, but the layout and its sign-off were not made again. `make final` and the
-  sign-off run are the next step.
-- `rtl` (`signoff/pending`, a `tool:` row, tried again in run 81 with signoff 1.6d): the same
-  16 `lookup_ctx` registers of the node banks differ on the final netlist, which `equiv`
-  proves equal to the synthesized netlist, as in runs 53, 66, 71, 76 and 78.
-- `eco1` and `eco2` are to be made again on run 80's layout, then signed off. On the base
+- `rtl` (`signoff/pending`, a `tool:` row, tried again in runs 81 and 87 with signoff 1.6d):
+  the same 16 `lookup_ctx` registers of the node banks differ on the final netlist, which
+  `equiv` proves equal to the synthesized netlist, as in runs 53, 66, 71, 76 and 78.
+- `eco1` and `eco2` are to be made again on run 86's layout, then signed off. On the base
   before the mend both missed setup by -293.8 ps (run 71) and -296.7 ps (run 78) at SS, the
   listed miss of the update yield, which puts the lookups' bank arbitration in front of the
   write's grant; three different RTL attempts (runs 41 to 43) did not remove it, and closing
@@ -130,8 +129,6 @@ Open:
   end to end. On these machines the chain adds up to about 7 to 10 hours (the base to GDS in
   2 h 15 min in run 80, each ECO 66 to 85 min in runs 68, 73 and 77, each sign-off run about
   an hour), against the six-hour aim.
-- CI time on the CI service (37 min at c6423cd, more with the revisions' mutants) against the
-  20-minute aim.
 
 ## Release 1.0
 
@@ -173,7 +170,7 @@ off.
 | `make cts` | clock trees, SRAM branches, early registers, scan restitch, repair |
 | `make grt` | global route with repair at global-route parasitics |
 | `make route` | detailed route from the `grt` database, then fill |
-| `make eco` | the base's route ECO: setup and slew repair by Vt swap in place on extracted parasitics (`ECO_REPAIR=0`: extraction only), sizes for SRAM clock branches outside their window, then the route fix (those sizes, own buffers for registers on level-4 clock nets, hold buffers at FF) with only its nets routed again, and the SRAM clock trim by Vt on the routed layout |
+| `make eco` | the base's route ECO: setup and slew repair by Vt swap in place on extracted parasitics (`ECO_REPAIR=0`: extraction only), sizes for SRAM clock branches outside their window, then the route fix (those sizes, own buffers for registers on level-4 clock nets, hold buffers at FF) with only its nets routed again, and the trims by Vt on the routed layout (SRAM clock branches, clock buffers above port registers that lie beyond 28.5 ps of the mean, cells of the worst setup paths) |
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
 | `make signoff` | every revision to GDS and views (base, then `eco1` and `eco2` by ECO with their `[frozen]` lists), `signoff run --record` on each, scan shift on each, and the project's other own checks on the base's layout; finished stages are not redone, so a stopped run goes on (`REVISIONS="base eco1"` limits it; hours) |
 | `make REV=eco1 eco-plan eco-final` | the functional ECO of a revision on the routed database before it: plan, edits and placement, repair of the new logic, routing of the changed nets, final files and the cell count; then `python3 scripts/frozen_except.py eco1` writes the new cells into the revision's `[frozen]` table |
