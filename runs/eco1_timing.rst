@@ -255,3 +255,51 @@ SLVT of 62,567 cells; ``scripts/reset_xcheck.sh`` found every control output kno
 cycles after reset. Floorplan, IR tile and clock report were not run again on the revision,
 whose outline, grid and clock tree are frozen and judged by sign-off's ``frozen``, ``grid``,
 ``ir`` and ``clocks``.
+
+Run 88: eco1 made by ECO on run 86's layout
+-------------------------------------------
+
+``make REV=eco1 eco-final NUM_CORES=8`` at commit 76f1df0, on the base layout that run 87
+signs off. The repair session stopped at first on an empty ``ECO_ISOLATE`` (eco1 leaves it
+unset), which commit 76f1df0 mends; eco1's edits are those of run 68.
+
+- plan: 542 changed points, 105 new cells (101 logic, 4 registers, ``write_wait[3:0]``);
+- apply: 105 cells added, 59 start cells removed without a load; the four registers join
+  ``clknet_leaf_7_clk_regs`` (15.6 to 17.9 um from their logic) and scan chain 9; 200 nets to
+  route again;
+- repair at SS on placement parasitics: 22 inverters for far inputs and 32 tree buffers, setup
+  -503.4 to -315.5 ps, the listed miss of the update yield; at FF no hold buffer (-39.0 ps on
+  start nets at placement parasitics, +4.1 ps once routed);
+- ECO route in the whole database: detailed routing 25 min on 8 threads, passes 1,747, 87, 78,
+  1 and 0 violations, peak 33.8 GB; antenna check 0 nets and 0 pins;
+- count against the start layout: ``eco cells PASS: 159 cells added or moved, at most 300``
+  (159 added, 59 removed, none resized or moved);
+- ``scripts/frozen_except.py eco1``: 63 changes (59 removed cells, 4 new registers), commit
+  0aa06b8;
+- the ECO's own timing session: setup -224.2 ps at SS (worst at
+  ``g_bank[14].u_node_bank/u_sram/u_ram/addr_in[2]``), hold +4.1 ps at FF; 771 endpoints miss
+  setup at SS on paths through the new cells;
+- 36 min 40 s in all.
+
+Run 89: sign-off of run 88's layout, stopped
+--------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco1 --record -j 6`` at commit 0aa06b8, beside
+eco2's sign-off (run 91). ``slack`` failed on two rows of ``signoff/pending`` under which
+nothing fails any more::
+
+    fail pending/output_setup/func/SS: nothing fails under the pending row teulon_urpf-eco1:slack:output_setup/func/SS: remove the row
+    fail pending/setup/func/TT: nothing fails under the pending row teulon_urpf-eco1:slack:setup/func/TT: remove the row
+    fail setup/func/SS: -0.31445 ns (at least 0), eco1_u_upd_port/write_wait[0]$_SDFF_PP0_/QN to
+      g_bank[14].u_node_bank/u_sram/u_ram/addr_in[2]; 1027 of 14902 endpoints miss, by 128 ns in all
+
+On this layout ``req_ready`` and the typical corner meet, and the listed miss at SS is
+-314.5 ps on 1,027 endpoints (run 71: -293.8 ps on 1,023). The two rows were removed and the
+run was stopped 50 minutes in, once ``macros`` had passed; every check that had ended passed
+but ``rtl`` (its ``tool:`` row) and ``slack``. Run 92 is the whole run again.
+
+Own checks on run 88's layout: clock report passes (port registers 29.3 ps at SS, 27.7 at TT,
+27.9 at FF; SRAM clock pins 25.8 to 68.1 ps at SS and 13.6 to 43.9 at FF), Vt mix 18.78% SLVT
+of 62,713 cells, four-state reset 200 cycles, scan shift through 16 chains (longest 395, SRAM
+words kept), densest tile 1.16% VDD and 1.19% VSS. ``make REV=eco1 rtl-synth`` passes ``rtl``
+7 of 7 on eco1's synthesized netlist.

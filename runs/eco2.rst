@@ -236,3 +236,66 @@ with 1,676 table writes interleaved (1.19 cycles of wait on average, longest 7),
 8,270.7 um2, power 118.25 mW. Own checks on run 77's layout: Vt mix 19.52% SLVT of 62,648
 cells, scan shift through all 16 chains (5,920 flops, longest 401, SRAM words kept), four-state
 reset passes 200 cycles; ``make REV=eco2 views`` built the hand-off views.
+
+Run 90: eco2 made on run 88's layout
+------------------------------------
+
+``make REV=eco2 eco-final NUM_CORES=8`` at commit 76f1df0, on the eco1 layout of run 88 (itself
+made on the base of run 86), after ``make REV=eco2 synth`` on the mended RTL.
+
+- plan: 19 changed points, 149 new cells (140 logic, 9 registers: ``default_pass_count[7:0]``
+  and ``default_pass_seen``);
+- apply: 149 cells added, 86 start cells removed without a load; the new registers join
+  ``clk`` leaves 8 and 25 to 27 of ``clk_regs`` (0.7 to 6.0 um from their logic) and scan
+  chains 9 and 13; 226 nets to route again;
+- repair at SS: six far-input inverters and one buffer for a shared start net (``net14821,
+  slack -352.5 ps: 6 new loads moved behind eco2_share_1``), no tree buffer; setup at
+  placement parasitics -317.0 ps (eco1 in run 88: -315.5 ps); at FF ten hold buffers;
+- ECO route in the whole database: detailed routing 25 min 29 s on 8 threads, passes 711, 106,
+  90 and 0 violations, peak 33.5 GB; antenna check 0 nets and 0 pins;
+- count: ``eco cells PASS: 166 cells added or moved, at most 300`` (166 added, 86 removed, none
+  resized or moved);
+- ``scripts/frozen_except.py eco2``: 95 changes (86 removed cells, 9 new registers), commit
+  06be5dc;
+- the ECO's own timing session: setup -226.8 ps at SS (eco1 in run 88: -224.2 ps), hold
+  +4.1 ps at FF. Of paths through eco2's 615 new-cell pins, none misses setup at SS
+  (``functional eco: 0 endpoints miss setup at the slow corner on paths through the new
+  cells``); the worst of them has +172.2 ps, from ``u_apb_regs/cross_address[3]`` to
+  ``u_core_regs/cross_rdata[0]``;
+- 44 min 12 s in all.
+
+Run 91: sign-off of run 90's layout, stopped
+--------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco2 --record -j 6`` at commit 06be5dc, beside
+run 89. As there, ``slack`` failed on the rows of ``output_setup/func/SS`` and
+``setup/func/TT``, under which nothing fails, and on the listed miss::
+
+    fail setup/func/SS: -0.31494 ns (at least 0), eco1_u_upd_port/write_wait[0]$_SDFF_PP0_/QN to
+      g_bank[14].u_node_bank/u_sram/u_ram/addr_in[2]; 1027 of 14920 endpoints miss, by 129.4 ns in all
+
+Sign-off's endpoint table at SS (``timing/func/SS/sta.tsv`` of runs 89 and 91) shows which
+endpoints are eco2's. eco2 adds 18 endpoints, the D and SI pins of its nine registers, and
+none of them misses:
+
+===========================================  ================  ============================
+Endpoint                                     Slack at SS       Start point
+===========================================  ================  ============================
+``default_pass_count[6]/D`` (worst)          +352.6 ps         ``u_core_reset/u_sync/q``
+``default_pass_count[0..7]/D``, ``_seen/D``  +352.6 to +427.0  ``u_core_reset/u_sync/q``
+SI pins of the nine registers                +841.5 to +882.1  scan chain neighbours
+===========================================  ================  ============================
+
+The 1,027 failing endpoints of eco2 are exactly the 1,027 of eco1, and eco2 moves their slack
+by -5.7 to +3.0 ps (median -0.5 ps). So no miss at SS belongs to eco2's own logic. The row
+of eco2's setup at SS now says so with run 91's figures, and the rows of ``output_setup`` and
+the typical corner are removed. The pending row is keyed on the whole item, so it would also
+excuse a later miss of eco2's own registers; the ECO's timing stage lists any endpoint that
+misses on a path through the new cells (``functional eco: miss``), and sign-off's endpoint
+table shows it. The run was stopped 45 minutes in; run 93 is the whole run again.
+
+Own checks on run 90's layout: clock report passes (port registers 29.4 ps at SS, 27.6 at TT,
+27.8 at FF; SRAM clock pins 25.9 to 67.7 ps at SS and 13.7 to 43.5 at FF), Vt mix 18.79% SLVT
+of 62,793 cells, four-state reset 200 cycles, scan shift through 16 chains (longest 399, SRAM
+words kept), densest tile 1.20% VDD and 1.19% VSS. ``make REV=eco2 rtl-synth`` passes ``rtl``
+7 of 7 on eco2's synthesized netlist.
