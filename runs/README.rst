@@ -90,6 +90,12 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 83   77b3c0e  8      trim, final   3.1       -         5.2            -         -    -           port_trim.rst
 86   76f1df0  8      trim, final   3.1       -         5.2            -         -    -           port_trim.rst
 87   76f1df0  8      sign-off      3.1       -         5.1            -         0    -           port_trim.rst
+88   76f1df0  8      eco1 ECO      -315.5    -140,447  -39.0          -         0    -           eco1_timing.rst
+89   0aa06b8  8      eco1 sign-off -314.5    -128,000  pass           -         -    -           eco1_timing.rst
+90   76f1df0  8      eco2 ECO      -317.0    -141,879  -39.0          -         0    -           eco2.rst
+91   06be5dc  8      eco2 sign-off -314.9    -129,400  pass           -         -    -           eco2.rst
+92   77f308f  8      eco1 sign-off -314.5    -128,000  4.1            -         0    -           eco1_timing.rst
+93   77f308f  8      eco2 sign-off -314.9    -129,400  4.1            -         0    -           eco2.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -239,4 +245,8 @@ Run 83 makes the trims and final files of run 80's routed layout again, and run 
 port-register trim; run 87 signs run 86's layout off (``port_trim.rst``). Run 84, the sign-off
 of run 83's layout, was stopped after ten minutes once run 83's clock report had failed, and
 run 85, eco1's edits on that layout, was not carried on; neither has a row.
+Runs 88 and 90 make eco1 and eco2 again by ECO on run 86's base; their timing is at
+placement parasitics after the ECO's repair. Runs 89 and 91, their sign-off runs, were stopped
+once ``slack`` had failed on pending rows under which nothing failed any more, and have no
+verdict; runs 92 and 93 are the whole runs (``eco1_timing.rst``, ``eco2.rst``).
 

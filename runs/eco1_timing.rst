@@ -303,3 +303,30 @@ Own checks on run 88's layout: clock report passes (port registers 29.3 ps at SS
 of 62,713 cells, four-state reset 200 cycles, scan shift through 16 chains (longest 395, SRAM
 words kept), densest tile 1.16% VDD and 1.19% VSS. ``make REV=eco1 rtl-synth`` passes ``rtl``
 7 of 7 on eco1's synthesized netlist.
+
+Run 92: whole sign-off of eco1 on run 88's layout
+-------------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco1 --record -j 7`` at commit 77f308f, beside
+run 93, in 47 minutes (peak 15.2 GB; verdict lines in ``signoff_run92_eco1.txt``)::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.31445 ns (at least 0), eco1_u_upd_port/write_wait[0]$_SDFF_PP0_/QN
+              to g_bank[14].u_node_bank/u_sram/u_ram/addr_in[2]; 1027 of 14902 endpoints miss
+    SIGNOFF OPEN teulon_urpf-eco1 (not signed off): 28 passed; open: rtl, slack; not applicable:
+    antenna, levels, faults, record
+
+Every other check passes, among them ``frozen`` (9 of 9), ``equiv``, ``gatesim`` (24 of 24),
+``bench``, ``coverage``, ``mutants``, ``clocks``, ``drc``, ``lvs`` and ``routing``. Hold is +4.1 ps
+at FF. The bench on the revision's RTL reads IPv4 2.69 and IPv6 5.38 cycles per pair with table
+writes interleaved and the longest write wait 10 cycles (the update yield's limit is 16).
+55,068 synthesized cells, 8,237.8 um2 of cell area, 935,720 um of wire and 118.2 mW.
+
+=====================  ======================  ======================
+Figure                 Run 71 (before mend)    Run 92
+=====================  ======================  ======================
+Setup at SS            -293.8 ps, 1,023 ends   -314.5 ps, 1,027 ends
+``req_ready`` at SS    -23.4 ps                met
+Setup at TT            -7.9 ps, 5 ends         met
+Hold at FF             +1.4 ps                 +4.1 ps
+=====================  ======================  ======================

@@ -299,3 +299,33 @@ Own checks on run 90's layout: clock report passes (port registers 29.4 ps at SS
 of 62,793 cells, four-state reset 200 cycles, scan shift through 16 chains (longest 399, SRAM
 words kept), densest tile 1.20% VDD and 1.19% VSS. ``make REV=eco2 rtl-synth`` passes ``rtl``
 7 of 7 on eco2's synthesized netlist.
+
+Run 93: whole sign-off of eco2 on run 90's layout
+-------------------------------------------------
+
+``signoff run signoff/teulon_urpf.toml -D rev=eco2 --record -j 7`` at commit 77f308f, beside
+run 92, in 55 minutes (peak 16.9 GB; verdict lines in ``signoff_run93_eco2.txt``)::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.31494 ns (at least 0), eco1_u_upd_port/write_wait[0]$_SDFF_PP0_/QN
+              to g_bank[14].u_node_bank/u_sram/u_ram/addr_in[2]; 1027 of 14920 endpoints miss
+    SIGNOFF OPEN teulon_urpf-eco2 (not signed off): 28 passed; open: rtl, slack; not applicable:
+    antenna, levels, faults, record
+
+Every other check passes, among them ``frozen`` (9 of 9), ``equiv``, ``gatesim`` (24 of 24),
+``bench``, ``coverage``, ``mutants``, ``clocks``, ``drc``, ``lvs`` and ``routing``. Hold is +4.1 ps
+at FF. Its endpoint table at SS is the same as run 91's: the same 1,027 failing endpoints as
+eco1's run 92, and eco2's 18 new endpoints at +352.6 ps at worst. The bench on the revision's
+RTL reads IPv4 2.69 and IPv6 5.38 cycles per pair with table writes interleaved, longest write
+wait 7 cycles; 55,134 synthesized cells, 8,248.1 um2 of cell area, 938,370 um of wire and
+118.2 mW.
+
+=====================  ======================  ======================
+Figure                 Run 78 (before mend)    Run 93
+=====================  ======================  ======================
+Setup at SS            -296.7 ps, 1,029 ends   -314.9 ps, 1,027 ends
+Failing ends not eco1  not listed              none
+``req_ready`` at SS    -25.7 ps                met
+Setup at TT            -8.4 ps, 5 ends         met
+Hold at FF             +2.3 ps                 +4.1 ps
+=====================  ======================  ======================

@@ -70,7 +70,7 @@ Run 87: sign-off of run 86's layout
 -----------------------------------
 
 ``signoff run signoff/teulon_urpf.toml --record -j 8`` at commit 76f1df0, in 54 minutes (peak
-12.0 GB), beside eco1's edits on the same layout::
+12.0 GB), beside eco1's edits on the same layout (verdict lines in ``signoff_run87_base.txt``)::
 
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed

@@ -31,21 +31,21 @@ teulon_urpf-eco1,bench_ipv6_pair_latency_cycles,58
 teulon_urpf-eco1,bench_slots,8
 teulon_urpf-eco1,bench_trie_step_cycles,4
 teulon_urpf-eco1,bench_write_wait_max_cycles,10
-teulon_urpf-eco1,cell_area_um2,8260.3
+teulon_urpf-eco1,cell_area_um2,8237.85
 teulon_urpf-eco1,core_area_um2,75218
 teulon_urpf-eco1,die_area_um2,77639.9
-teulon_urpf-eco1,excepted_endpoints,3384
+teulon_urpf-eco1,excepted_endpoints,3378
 teulon_urpf-eco1,exceptions,16
-teulon_urpf-eco1,hold_slack_ns,0.001367
+teulon_urpf-eco1,hold_slack_ns,0.004094
 teulon_urpf-eco1,ipv4_cycles_per_pair_at_12_slots,1.79333
 teulon_urpf-eco1,ipv6_cycles_per_pair_at_12_slots,3.57333
 teulon_urpf-eco1,max_delays_ns,1
 teulon_urpf-eco1,period_ns,1
-teulon_urpf-eco1,power_mw,118.229
-teulon_urpf-eco1,setup_slack_ns,-0.293771
-teulon_urpf-eco1,synth_cells,55082
-teulon_urpf-eco1,timed_endpoints,29936
-teulon_urpf-eco1,wire_length_um,938702
+teulon_urpf-eco1,power_mw,118.167
+teulon_urpf-eco1,setup_slack_ns,-0.314446
+teulon_urpf-eco1,synth_cells,55068
+teulon_urpf-eco1,timed_endpoints,29935
+teulon_urpf-eco1,wire_length_um,935721
 teulon_urpf-eco2,bench_cycles,21162
 teulon_urpf-eco2,bench_ipv4_cycles_per_pair,2.69
 teulon_urpf-eco2,bench_ipv4_cycles_per_pair_with_writes,2.69
@@ -56,18 +56,18 @@ teulon_urpf-eco2,bench_ipv6_pair_latency_cycles,58
 teulon_urpf-eco2,bench_slots,8
 teulon_urpf-eco2,bench_trie_step_cycles,4
 teulon_urpf-eco2,bench_write_wait_max_cycles,7
-teulon_urpf-eco2,cell_area_um2,8270.67
+teulon_urpf-eco2,cell_area_um2,8248.05
 teulon_urpf-eco2,core_area_um2,75218
 teulon_urpf-eco2,die_area_um2,77639.9
-teulon_urpf-eco2,excepted_endpoints,3420
+teulon_urpf-eco2,excepted_endpoints,3414
 teulon_urpf-eco2,exceptions,16
-teulon_urpf-eco2,hold_slack_ns,0.002301
+teulon_urpf-eco2,hold_slack_ns,0.004093
 teulon_urpf-eco2,ipv4_cycles_per_pair_at_12_slots,1.79333
 teulon_urpf-eco2,ipv6_cycles_per_pair_at_12_slots,3.57333
 teulon_urpf-eco2,max_delays_ns,1
 teulon_urpf-eco2,period_ns,1
-teulon_urpf-eco2,power_mw,118.249
-teulon_urpf-eco2,setup_slack_ns,-0.296657
-teulon_urpf-eco2,synth_cells,55148
-teulon_urpf-eco2,timed_endpoints,29972
-teulon_urpf-eco2,wire_length_um,941116
+teulon_urpf-eco2,power_mw,118.185
+teulon_urpf-eco2,setup_slack_ns,-0.314936
+teulon_urpf-eco2,synth_cells,55134
+teulon_urpf-eco2,timed_endpoints,29971
+teulon_urpf-eco2,wire_length_um,938371

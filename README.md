@@ -27,25 +27,25 @@ synchronized reset, and the APB outputs are gated with the slave's reset (interf
 specification, Resets; `runs/reset_mend.rst`). The base was built again on that RTL (run 80,
 commit 9f9bfcf for the route fix and the stages after it), its trims were made again with the
 port-register clock trim (run 86, commit 76f1df0, `runs/port_trim.rst`), and run 87 signed it
-off. `eco1` and `eco2` have not yet been made on run 86's layout. Their benches, coverage and mutants pass on
-the mended RTL (`make REV=eco1 revision-function` and `REV=eco2`, 16 of 16 bench items, 3 of 3
-coverage items, 2 of 2 mutant items each). Their last layouts (runs 68 and 77) were made on the
-base before the mend and are gone with the build folder of that machine; their sign-off runs
-71 and 78 judged those layouts and no longer describe a shipping revision.
+off. `eco1` was made by ECO on run 86's layout (run 88) and `eco2` on that (run 90); runs 92
+and 93 signed them off. Both keep eco1's listed setup miss of the update yield at SS, and
+nothing else is open in them but the `rtl` row (`runs/eco1_timing.rst`, `runs/eco2.rst`).
 
-| Target | Limit | base (runs 86 and 87) |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open only `rtl` (`tool:` row) (run 87, 76f1df0) |
-| Setup at SS | WNS >= 0 | +3.1 ps (run 87) |
-| Hold at FF | WNS >= 0 | +5.1 ps (run 87) |
-| Lookups, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36; 1.79 and 3.57 scaled |
-| Port registers, distance from the mean clock arrival | 30 ps at every corner | 28.2 ps at SS, 27.6 at TT, 27.9 at FF (`scripts/clock_report.tcl`); sign-off `clocks` passes 16 of 16 |
-| Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 (`scripts/vt_mix.py`) |
-| Scan shift through every chain | 16 chains | 5,907 flops, longest 392, SRAM words kept (`make scan-shift`) |
-| Four-state reset | no control output unknown | passes, 200 cycles (`scripts/reset_xcheck.sh`) |
+| Target | Limit | base (runs 86 and 87) | eco1 (runs 88 and 92) | eco2 (runs 90 and 93) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open only `rtl` (`tool:` row) (run 87, 76f1df0) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (setup at SS, listed miss) (run 92, 77f308f) | SIGNOFF OPEN: 28 checks pass; open `rtl` and `slack` (eco1's listed miss) (run 93, 77f308f) |
+| Setup at SS | WNS >= 0 | +3.1 ps | -314.5 ps on 1,027 of 14,902 endpoints (listed miss) | -314.9 ps on the same 1,027 of 14,920 (eco1's listed miss; eco2's own endpoints +352.6 ps at worst) |
+| Setup at TT, `req_ready` at SS | WNS >= 0 | met | met | met |
+| Hold at FF | WNS >= 0 | +5.1 ps | +4.1 ps | +4.1 ps |
+| Lookups, 8 slots | IPv4 <= 3, IPv6 <= 6 cycles per pair at 12 slots | 2.69 and 5.36; 1.79 and 3.57 scaled | 2.69 and 5.38 with table writes interleaved, longest write wait 10 cycles | 2.69 and 5.38 with writes, longest wait 7 |
+| Port registers, distance from the mean clock arrival | 30 ps at every corner | 28.2 ps at SS, 27.6 at TT, 27.9 at FF; sign-off `clocks` passes 16 of 16 | 29.3, 27.7 and 27.9 ps | 29.4, 27.6 and 27.8 ps |
+| Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 | 18.78% of 62,713 | 18.79% of 62,793 |
+| Scan shift through every chain | 16 chains | 5,907 flops, longest 392, SRAM words kept | longest 395, SRAM words kept | longest 399, SRAM words kept |
+| Four-state reset | no control output unknown | passes, 200 cycles | passes | passes |
 
-The own checks (Vt mix, scan shift, four-state reset, clock report, densest tile) ran on run
-86's layout beside run 87; the floorplan check ran on run 80's placement, which run 86 keeps.
+The own checks (`scripts/clock_report.tcl`, `scripts/vt_mix.py`, `make scan-shift`,
+`scripts/reset_xcheck.sh`, densest tile) ran on the layouts of runs 86, 88 and 90 beside their
+sign-off runs; the floorplan check ran on run 80's placement, which all three keep.
 
 ## Targets and results of the base
 
@@ -79,9 +79,11 @@ through the SRAMs and the SRAMs' power are estimates.
 ## Status
 
 No revision is signed off: none has a SIGNOFF PASS verdict. The base meets every target, and
-its verdict is SIGNOFF OPEN on the `tool:` row of `rtl` alone. The README's figures come from
-runs 80, 86 and 87 (commits 97e8438, 9f9bfcf and 76f1df0); the text was written at the commit
-that holds it.
+its verdict is SIGNOFF OPEN on the `tool:` row of `rtl` alone. `eco1` and `eco2` are SIGNOFF
+OPEN on that row and on eco1's listed setup miss at SS. The README's figures come from runs
+80, 86 and 87 (commits 97e8438, 9f9bfcf and 76f1df0) for the base, and from runs 88 to 93
+(commits 76f1df0, 0aa06b8, 06be5dc and 77f308f) for the revisions; the text was written at
+the commit that holds it.
 
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
@@ -92,11 +94,15 @@ Closed:
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
   clock trees, global and detailed routing, fill, the route ECO, route fix, ECO route, the
   SRAM, port-register and setup trims, GDS and hand-off views, all from `make`.
+- In runs 92 and 93 (`eco1`, `eco2`): every check but `rtl` and `slack` passes, 28 in all,
+  among them `frozen` (9 of 9), `equiv`, `gatesim`, `bench`, `coverage`, `mutants`, `clocks`,
+  `drc`, `lvs` and `routing`; `slack` fails only setup at SS, under its pending row.
 - In run 87 (`base`): every check but `rtl` passes, 28 in all, among them `bench` (16 of 16), `coverage`, `mutants`, `gatesim` (24 of 24), `equiv`, `slack` (36 of 36), `clocks` (16 of 16), `crossings`, `drc`, `lvs`, `routing`, `electrical`, `grid`, `ir` and `power` (118.1 mW).
 - The base's own checks on run 86's layout: port registers within 28.2 ps of the mean clock
   arrival at every corner, SRAM clock offsets, Vt mix, scan shift, four-state reset and the
   densest tile.
-- Hand-off views of the base on run 86's layout (`make views`): GDS, LEF abstract, Liberty at
+- Hand-off views of the base on run 86's layout (`make views`), and of `eco1` and `eco2` on
+  the layouts of runs 88 and 90 (`make REV=eco1 views`, `REV=eco2`): GDS, LEF abstract, Liberty at
   SS, TT and FF (one session a corner, from constraints without a driving cell), final
   netlist, SPEF and the SDC of each mode.
 - Detailed routing takes 58 min 25 s on 11 threads (run 80), inside the two-hour aim.
@@ -106,18 +112,20 @@ Closed:
   mutants of `eco1` and `eco2`, in 930 s (15.5 min), inside the 20-minute aim.
 
 Open:
-- `rtl` (`signoff/pending`, a `tool:` row, tried again in runs 81 and 87 with signoff 1.6d):
-  the same 16 `lookup_ctx` registers of the node banks differ on the final netlist, which
-  `equiv` proves equal to the synthesized netlist, as in runs 53, 66, 71, 76 and 78.
-- `eco1` and `eco2` are to be made again on run 86's layout, then signed off. On the base
-  before the mend both missed setup by -293.8 ps (run 71) and -296.7 ps (run 78) at SS, the
-  listed miss of the update yield, which puts the lookups' bank arbitration in front of the
+- `rtl` (`signoff/pending`, a `tool:` row, tried again in runs 87, 92 and 93 with signoff
+  1.6d): the same 16 `lookup_ctx` registers of the node banks differ on the final netlist of
+  every revision, which `equiv` proves equal to the synthesized netlist, as in runs 53, 66, 71,
+  76, 78 and 81. `make rtl-synth` passes `rtl` 7 of 7 on the synthesized netlist of each
+  revision and stands in.
+- `eco1` and `eco2`, setup at SS (rows of `signoff/pending`): the listed miss of the update
+  yield, -314.5 ps on 1,027 endpoints in run 92 and -314.9 ps on the same endpoints in run 93
+  (best figure -293.8 ps, run 71). It puts the lookups' bank arbitration in front of the
   write's grant; three different RTL attempts (runs 41 to 43) did not remove it, and closing
   it needs a registered grant, which changes the revision's specification, or more than the
-  ECO's 300 cells (`runs/eco1_timing.rst`). The pending rows of their slack still carry the
-  figures of runs 71 and 78 and must be brought to the new layouts' runs. The ECO timing stage
-  now lists every endpoint that misses setup on a path through a revision's new cells (commit
-  24bf5bf), so that eco2's own misses can be told from eco1's.
+  ECO's 300 cells (`runs/eco1_timing.rst`). eco2's own 18 endpoints meet setup, and its
+  failing endpoints are exactly eco1's (`runs/eco2.rst`). The row of eco2 is keyed on the
+  whole item, so it would excuse a later miss of eco2's own registers too; the ECO timing
+  stage and sign-off's endpoint table show such a miss, but no check fails on it.
 - SRAM clock window: read again with the kit's resistances on run 50's layout, the node
   banks' overlap window is -24 to 53 ps at SS, and nine banks lay between 56 and 75 ps, each
   inside the range of its own paths; the check keeps the specification's window until the tree
@@ -126,9 +134,10 @@ Open:
   register and differs only under a rare decode can still be taken for unchanged, and only
   sign-off's `equiv` and the gate-level bench find it (runs 72 and 74).
 - `make signoff` (all three revisions in one run from an empty build folder) has not been run
-  end to end. On these machines the chain adds up to about 7 to 10 hours (the base to GDS in
-  2 h 15 min in run 80, each ECO 66 to 85 min in runs 68, 73 and 77, each sign-off run about
-  an hour), against the six-hour aim.
+  end to end. On these machines the chain adds up to about 6 to 7 hours (the base to GDS in
+  2 h 15 min in run 80 and the trims again in 12 min in run 86, the ECOs in 37 and 44 min in
+  runs 88 and 90, each sign-off run 47 to 55 min in runs 87, 92 and 93), against the six-hour
+  aim.
 
 ## Release 1.0
 
