@@ -13,6 +13,9 @@ ECO_EARLIER_eco2 := eco1
 # (flow/scripts/eco_repair.tcl, shared start nets); eco1 was made and
 # signed off without that step (runs 68 and 71).
 ECO_ISOLATE_eco2 := 1
+# eco2's pending setup row excuses eco1's miss alone, so the ECO timing stage
+# fails on any setup miss of a path through eco2's own cells.
+ECO_OWN_SETUP_eco2 := met
 
 ECO_START ?= $(ECO_START_$(REV))
 ECO_BASE_NETLIST ?= $(ECO_BASE_NETLIST_$(REV))
@@ -20,8 +23,9 @@ ECO_NETLIST ?= $(FLOW_BUILD)/synth/teulon_urpf.v
 export ECO_REVISION := $(REV)
 export ECO_START_CHAINS := $(ECO_CHAINS_$(REV))
 export ECO_ISOLATE := $(ECO_ISOLATE_$(REV))
+export ECO_OWN_SETUP := $(ECO_OWN_SETUP_$(REV))
 
-.PHONY: eco-plan eco-final eco-timing eco-cells-bad
+.PHONY: eco-plan eco-final eco-timing eco-cells-bad eco-timing-bad
 
 ifneq ($(REVISION_PATCHES),)
 eco-plan: $(FLOW_BUILD)/eco/plan.txt
@@ -71,6 +75,16 @@ $(FLOW_BUILD)/eco/new_cells.txt: $(FLOW_BUILD)/final/teulon_urpf.odb scripts/eco
 	  --except-list $@.tmp --frozen-list $(@D)/frozen_changes.txt | tee $(@D)/cells.log; test $${PIPESTATUS[0]} -eq 0
 	mv $@.tmp $@
 endif
+
+# The ECO timing stage must fail on eco2 when its own paths must have 400 ps,
+# more than the worst of them (+172.2 ps in run 90).
+eco-timing-bad:
+	mkdir -p build/eco2/eco_timing_bad
+	if REV=eco2 FLOW_BUILD=build/eco2 ECO_REVISION=eco2 ECO_OWN_SETUP=met ECO_OWN_MARGIN=400 \
+	  ECO_SPEF=build/eco2/eco_timing_bad/eco.spef $(OPENROAD) -log build/eco2/eco_timing_bad/eco_timing.log \
+	  flow/scripts/eco_timing.tcl > /dev/null; then \
+	  echo "eco-timing-bad: the stage passed with a 400 ps margin"; exit 1; fi
+	grep "functional eco FAIL" build/eco2/eco_timing_bad/eco_timing.log
 
 # The count must fail on a layout with 301 cells moved.
 ECO_BAD := build/eco1/eco_bad

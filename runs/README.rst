@@ -249,4 +249,6 @@ Runs 88 and 90 make eco1 and eco2 again by ECO on run 86's base; their timing is
 placement parasitics after the ECO's repair. Runs 89 and 91, their sign-off runs, were stopped
 once ``slack`` had failed on pending rows under which nothing failed any more, and have no
 verdict; runs 92 and 93 are the whole runs (``eco1_timing.rst``, ``eco2.rst``).
+Run 94 judged eco2's own setup in the ECO timing stage on run 90's layout, with a bad input
+that must fail (``eco2.rst``).
 

@@ -329,3 +329,25 @@ Failing ends not eco1  not listed              none
 Setup at TT            -8.4 ps, 5 ends         met
 Hold at FF             +2.3 ps                 +4.1 ps
 =====================  ======================  ======================
+
+Run 94: the ECO timing stage as a check of eco2's own setup
+-----------------------------------------------------------
+
+Since eco2's pending setup row is keyed on the whole item, the ECO timing stage now fails for
+a revision that sets ``ECO_OWN_SETUP`` to ``met`` (eco2, in ``flow/eco.mk``) when an endpoint
+on a path through its new cells misses setup at SS. On run 90's layout at commit 9213bd8 plus
+this change, ``make REV=eco2 eco-timing`` passes (0 endpoints), and ``make eco-timing-bad``,
+the same stage with a 400 ps margin, fails as it must::
+
+    functional eco: miss 172.2 ps at u_core_regs/cross_rdata[0]$_SDFF_PP0_/D
+    functional eco: miss 190.3 ps at u_core_regs/cross_rdata[1]$_SDFF_PP0_/D
+    functional eco FAIL: 2 endpoints on paths through the new cells miss setup at the slow corner (margin 400 ps)
+
+The run also showed how weak the stage is. The SPEF that the session writes names the ECO's
+new nets and pins in a form that its own ``read_spef`` does not find (``STA-1650`` and
+``STA-1648`` on ``eco1_*`` and ``eco2_*`` nets, over 1,000 of each before the messages stop,
+in eco1's run 88 as well). So the new cells' wires are not annotated and their paths read
+optimistic. ``default_pass_count[6]/D`` reads +589.7 ps in the stage against +352.6 ps in
+sign-off, and it was not among the endpoints under 400 ps. The guard therefore catches only a
+gross miss of eco2's own logic. Sign-off's endpoint table remains the measure, and the name
+mismatch of the stage's parasitics is not mended.

@@ -20,14 +20,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # count from the mean clock arrival that the SDC takes when it is read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco/eco.spef
-read_spef -corner slow $build/eco/eco.spef
-read_spef -corner fast $build/eco/eco.spef
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build/eco/eco.spef"}]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
-read_spef -corner slow $build/eco/eco.spef
-read_spef -corner fast $build/eco/eco.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_corner_slack "functional eco"
 
 # paths through the new cells
@@ -46,11 +47,20 @@ if {[llength $new_pins]} {
   report_checks -path_delay min -scenes fast -through $new_pins -format full_clock_expanded -digits 1
 
   # failing endpoints of paths through the new cells
+  set margin [expr {[info exists ::env(ECO_OWN_MARGIN)] ? $::env(ECO_OWN_MARGIN) : 0}]
   set ends [find_timing_paths -path_delay max -scenes slow -through $new_pins \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
   puts "functional eco: [llength $ends] endpoints miss setup at the slow corner on paths through the new cells"
   foreach end $ends {
     puts [format "functional eco: miss %.1f ps at %s" [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
+  }
+
+  # A revision whose pending setup row excuses only the misses it inherits
+  # sets ECO_OWN_SETUP to met, so that a miss of its own logic stops the
+  # stage instead of standing under that row.
+  if {[info exists ::env(ECO_OWN_SETUP)] && $::env(ECO_OWN_SETUP) eq "met" && [llength $ends]} {
+    puts "functional eco FAIL: [llength $ends] endpoints on paths through the new cells miss setup at the slow corner (margin $margin ps)"
+    exit 1
   }
 }
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1

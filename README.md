@@ -124,8 +124,11 @@ Open:
   it needs a registered grant, which changes the revision's specification, or more than the
   ECO's 300 cells (`runs/eco1_timing.rst`). eco2's own 18 endpoints meet setup, and its
   failing endpoints are exactly eco1's (`runs/eco2.rst`). The row of eco2 is keyed on the
-  whole item, so it would excuse a later miss of eco2's own registers too; the ECO timing
-  stage and sign-off's endpoint table show such a miss, but no check fails on it.
+  whole item, so it would excuse a later miss of eco2's own registers too. eco2's ECO timing
+  stage fails on a setup miss of a path through its new cells (run 94), but that stage reads
+  the new cells' wires without parasitics (their names are not matched in its SPEF), so it
+  reads them about 240 ps optimistic and catches only a gross miss; sign-off's endpoint table
+  is the measure.
 - SRAM clock window: read again with the kit's resistances on run 50's layout, the node
   banks' overlap window is -24 to 53 ps at SS, and nine banks lay between 56 and 75 ps, each
   inside the range of its own paths; the check keeps the specification's window until the tree
@@ -183,6 +186,7 @@ off.
 | `make final views` | final database, netlist, DEF, GDS, abstract, SDC and Liberty views at SS, TT and FF |
 | `make signoff` | every revision to GDS and views (base, then `eco1` and `eco2` by ECO with their `[frozen]` lists), `signoff run --record` on each, scan shift on each, and the project's other own checks on the base's layout; finished stages are not redone, so a stopped run goes on (`REVISIONS="base eco1"` limits it; hours) |
 | `make REV=eco1 eco-plan eco-final` | the functional ECO of a revision on the routed database before it: plan, edits and placement, repair of the new logic, routing of the changed nets, final files and the cell count; then `python3 scripts/frozen_except.py eco1` writes the new cells into the revision's `[frozen]` table |
+| `make eco-cells-bad eco-timing-bad` | the ECO's cell count and eco2's ECO timing stage on bad inputs (a layout with 301 moved cells; eco2's layout judged with a 400 ps margin), each of which must fail; the second needs eco2's layout |
 | `make clock-report scan-shift ir-tile` | the project's own clock, scan and static drop checks on the final layout |
 | `make sram-window` | the window of SRAM clock offsets that the routed paths allow, at SS and FF |
 | `make step-paths` | worst setup path of each trie-step cycle and port group on the final database |
