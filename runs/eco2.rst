@@ -347,7 +347,7 @@ The run also showed how weak the stage is. The SPEF that the session writes name
 new nets and pins in a form that its own ``read_spef`` does not find (``STA-1650`` and
 ``STA-1648`` on ``eco1_*`` and ``eco2_*`` nets, over 1,000 of each before the messages stop,
 in eco1's run 88 as well). So the new cells' wires are not annotated and their paths read
-optimistic. ``default_pass_count[6]/D`` reads +589.7 ps in the stage against +352.6 ps in
-sign-off, and it was not among the endpoints under 400 ps. The guard therefore catches only a
+optimistic. ``default_pass_count[6]/D`` reads +589.7 ps in a session that times the layout
+as the stage does, against +352.6 ps in sign-off, and it was not among the endpoints under 400 ps. The guard therefore catches only a
 gross miss of eco2's own logic. Sign-off's endpoint table remains the measure, and the name
 mismatch of the stage's parasitics is not mended.
