@@ -64,6 +64,20 @@ Scan shift                     -                     16 chains, longest 392, SRA
 Densest tile, VDD and VSS      -                     1.13% and 1.15%
 =============================  ====================  ====================
 
+``make sram-window`` (one session a corner, on the views' SPEF, which carries the kit's
+resistances) read the window that the routed paths allow on the same layout::
+
+    SRAM WINDOW ss node: flops' mean 356.6 ps, SRAM clock 3.7 to 43.5 ps ahead of it
+    SRAM WINDOW ss result: flops' mean 356.6 ps, SRAM clock -47.4 to 243.8 ps ahead of it
+    SRAM WINDOW ff node: flops' mean 225.7 ps, SRAM clock 35.2 to 168.0 ps ahead of it
+    SRAM WINDOW ff result: flops' mean 225.7 ps, SRAM clock 1.6 to 244.6 ps ahead of it
+
+Twelve node banks lie above the SS overlap (up to 66.9 ps, bank 2) and twelve below the FF
+overlap (down to 12.8 ps, bank 7), each inside the range of its own paths; the narrowest are
+bank 10 at SS (39.5 ps against its own 43.5, cycle A setup) and bank 1 at FF (40.4 ps against
+its own 35.2, input hold). The four result SRAMs lie inside both overlaps. The clock report
+holds the specification's window, which all 20 meet.
+
 ``CLOCK REPORT PASS``. The pending row of the clock report is removed.
 
 Run 87: sign-off of run 86's layout

@@ -21,19 +21,15 @@ waits for a free bank, for 16 cycles at most) is a scripted ECO on the routed ba
 address 0x018) is a scripted ECO on the routed `eco1`. Each figure names its run; the runs
 name their commits in `runs/README.rst`.
 
-The RTL of every revision was mended at commit 97e8438: `res_valid` is gated with the core
-reset in the base too, the core half of the register crossing is reset from the APB slave's
-synchronized reset, and the APB outputs are gated with the slave's reset (interface
-specification, Resets; `runs/reset_mend.rst`). The base was built again on that RTL (run 80,
-commit 9f9bfcf for the route fix and the stages after it), its trims were made again with the
-port-register clock trim (run 86, commit 76f1df0, `runs/port_trim.rst`), and run 87 signed it
-off. `eco1` was made by ECO on run 86's layout (run 88) and `eco2` on that (run 90); runs 92
-and 93 signed them off. Both keep eco1's listed setup miss of the update yield at SS, and
-nothing else is open in them but the `rtl` row (`runs/eco1_timing.rst`, `runs/eco2.rst`).
+The base is run 86's layout, signed off by run 87. `eco1` is an ECO on it (run 88, signed off
+by run 92) and `eco2` an ECO on eco1's layout (run 90, signed off by run 93). Both revisions
+keep eco1's listed setup miss of the update yield at SS, and nothing else is open in them but
+the `rtl` row (`runs/eco1_timing.rst`, `runs/eco2.rst`).
 
 | Target | Limit | base (runs 86 and 87) | eco1 (runs 88 and 92) | eco2 (runs 90 and 93) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; open only `rtl` (`tool:` row) (run 87, 76f1df0) | SIGNOFF OPEN: 28 checks pass; open `rtl` (`tool:` row) and `slack` (setup at SS, listed miss) (run 92, 77f308f) | SIGNOFF OPEN: 28 checks pass; open `rtl` and `slack` (eco1's listed miss) (run 93, 77f308f) |
+| ECO size against the layout before | <= 300 cells added or moved | - | 159 added, 59 removed, none resized or moved; `eco cells PASS` (run 88) | 166 added, 86 removed, none resized or moved; `eco cells PASS` (run 90) |
 | Setup at SS | WNS >= 0 | +3.1 ps | -314.5 ps on 1,027 of 14,902 endpoints (listed miss) | -314.9 ps on the same 1,027 of 14,920 (eco1's listed miss; eco2's own endpoints +352.6 ps at worst) |
 | Setup at TT, `req_ready` at SS | WNS >= 0 | met | met | met |
 | Hold at FF | WNS >= 0 | +5.1 ps | +4.1 ps | +4.1 ps |
@@ -59,7 +55,7 @@ through the SRAMs and the SRAMs' power are estimates.
 |---|---|---|---|
 | Core clock at SS, hold at FF | 1.0 GHz, WNS >= 0 | sign-off `slack` passes 36 of 36: setup +3.1 ps at SS, hold +5.1 ps at FF, func and shift | run 87 |
 | Port registers, distance from the mean clock arrival | 30 ps at every corner | 28.2 ps at SS, 27.6 at TT and 27.9 at FF from the mean; sign-off `clocks` (port skew, clock slew) passes 16 of 16 | runs 86 and 87, `scripts/clock_report.tcl` |
-| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 24.6 to 66.9 ps at SS, 12.8 to 43.0 at FF; the window read again with the kit's resistances is narrower (open item) | run 86, `scripts/clock_report.tcl` |
+| SRAM clock pins within the window of the specification | node banks -28 to 76 ps at SS and 11 to 177 at FF, result SRAMs -81 to 226 and -24 to 247 (specification, Clock trees) | all 20 inside: 24.6 to 66.9 ps at SS, 12.8 to 43.0 at FF; the window read again with the kit's resistances is narrower, and 12 node banks lie outside it at each corner (open item) | run 86, `scripts/clock_report.tcl` |
 | Static IR drop, densest 50 um tile | 3% per rail | densest tile 1.13% VDD, 1.15% VSS; worst point 1.37% and 1.65% (vectorless) | run 86, `scripts/ir_tile.tcl` |
 | Vt mix | SLVT <= 35% of cells | 18.61% of 62,613 cells in the final netlist | run 86, `scripts/vt_mix.py` |
 | Starting utilization | 46% | 45.97% (6,488 um2 cells, 28,090 um2 macros) | run 80, `scripts/check_floorplan.py` |
@@ -129,10 +125,14 @@ Open:
   the new cells' wires without parasitics (their names are not matched in its SPEF), so it
   reads them about 240 ps optimistic and catches only a gross miss; sign-off's endpoint table
   is the measure.
-- SRAM clock window: read again with the kit's resistances on run 50's layout, the node
-  banks' overlap window is -24 to 53 ps at SS, and nine banks lay between 56 and 75 ps, each
-  inside the range of its own paths; the check keeps the specification's window until the tree
-  is built again (specification, Clock trees).
+- SRAM clock window: the clock report holds the SRAM clock pins to the window of the
+  specification (Clock trees), which was derived with the technology LEF's resistances, and
+  keeps it until the tree is built to the corrected window. Read again with the kit's
+  resistances on run 86's layout (`make sram-window`, beside run 87), the node banks' overlap
+  is 3.7 to 43.5 ps at SS and 35.2 to 168.0 ps at FF, and the result SRAMs' -47.4 to 243.8
+  and 1.6 to 244.6 ps. Twelve node banks lie outside the overlap at SS (up to 66.9 ps) and
+  twelve at FF (down to 12.8 ps), each inside the range of its own paths, so sign-off's
+  `slack` passes; the four result SRAMs lie inside at both corners.
 - The ECO plan matches nets by random signatures; a changed function that reads no new
   register and differs only under a rare decode can still be taken for unchanged, and only
   sign-off's `equiv` and the gate-level bench find it (runs 72 and 74).
