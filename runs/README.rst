@@ -96,6 +96,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 91   06be5dc  8      eco2 sign-off -314.9    -129,400  pass           -         -    -           eco2.rst
 92   77f308f  8      eco1 sign-off -314.5    -128,000  4.1            -         0    -           eco1_timing.rst
 93   77f308f  8      eco2 sign-off -314.9    -129,400  4.1            -         0    -           eco2.rst
+95   f78284f  8      rtl only      -         -         -              -         -    -           rtl_register_matching.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,
@@ -251,4 +252,5 @@ once ``slack`` had failed on pending rows under which nothing failed any more, a
 verdict; runs 92 and 93 are the whole runs (``eco1_timing.rst``, ``eco2.rst``).
 Run 94 judged eco2's own setup in the ECO timing stage on run 90's layout, with a bad input
 that must fail (``eco2.rst``).
+Run 95 tried the ``rtl`` row again alone on run 86's layout (``rtl_register_matching.rst``).
 

@@ -99,3 +99,19 @@ Retried on the global-route database of run 22 (commit 24db482, the frozen RTL) 
 version of the command, 1.6d. The result is unchanged: 5 of 6 items pass, and
 ``16 of 5680 registers' next states differ from the RTL``, all ``lookup_ctx``. The row in
 ``signoff/pending`` stays.
+
+Run 95: ``rtl`` again on run 86's layout
+----------------------------------------
+
+``signoff run signoff/teulon_urpf.toml --only rtl --out build/signoff/run95-rtl -j 4`` at
+commit f78284f, on the base layout that run 87 signed off, with signoff 1.6d as installed on
+this machine, in 204 s::
+
+    OPEN  rtl          5 of 6 items passed, 204 s
+            fail registers: 16 of 5680 registers' next states differ from the RTL:
+            g_bank[0].u_node_bank.lookup_ctx, g_bank[10].u_node_bank.lookup_ctx, ... and 11 more
+
+The same 16 ``lookup_ctx`` registers as in runs 81 and 87. Its list of points not proved is
+the same as run 87's line for line: the 16 that differ, 81 undecided registers (``rsp[1]`` to
+``rsp[5]`` of each node bank and ``u_core_regs.cross_rdata[1]``) and the 20 registers of the
+final netlist without a partner. The ``tool:`` row stays.

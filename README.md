@@ -109,7 +109,7 @@ Closed:
 
 Open:
 - `rtl` (`signoff/pending`, a `tool:` row, tried again in runs 87, 92 and 93 with signoff
-  1.6d): the same 16 `lookup_ctx` registers of the node banks differ on the final netlist of
+  1.6d, and alone on the base in run 95): the same 16 `lookup_ctx` registers of the node banks differ on the final netlist of
   every revision, which `equiv` proves equal to the synthesized netlist, as in runs 53, 66, 71,
   76, 78 and 81. `make rtl-synth` passes `rtl` 7 of 7 on the synthesized netlist of each
   revision and stands in.
