@@ -105,13 +105,14 @@ Closed:
 - CI (`make ci`: model, bench, coverage and mutants on the RTL of `base`, `eco1` and `eco2`,
   and the flow through global placement with the early sign-off, floorplan, scan shift, Vt mix
   and four-state reset checks). The CI service passed at commit 77b3c0e, with coverage and
-  mutants of `eco1` and `eco2`, in 930 s (15.5 min), inside the 20-minute aim.
+  mutants of `eco1` and `eco2`, in 930 s (15.5 min), and at commit da65940 in 763 s, inside
+  the 20-minute aim.
 
 Open:
 - `rtl` (`signoff/pending`, a `tool:` row, tried again in runs 87, 92 and 93 with signoff
-  1.6d, and alone on the base in run 95): the same 16 `lookup_ctx` registers of the node banks differ on the final netlist of
-  every revision, which `equiv` proves equal to the synthesized netlist, as in runs 53, 66, 71,
-  76, 78 and 81. `make rtl-synth` passes `rtl` 7 of 7 on the synthesized netlist of each
+  1.6d, and alone on the base in run 95): the same 16 `lookup_ctx` registers of the node
+  banks differ on the final netlist of every revision, which `equiv` proves equal to the
+  synthesized netlist, as in runs 53, 66, 71, 76, 78 and 81. `make rtl-synth` passes `rtl` 7 of 7 on the synthesized netlist of each
   revision and stands in.
 - `eco1` and `eco2`, setup at SS (rows of `signoff/pending`): the listed miss of the update
   yield, -314.5 ps on 1,027 endpoints in run 92 and -314.9 ps on the same endpoints in run 93
