@@ -2199,6 +2199,51 @@ module tb_teulon_urpf;
                counts[0], counts[1], counts[2], counts[3], counts[4]);
       if (counts[0] == 0 || counts[1] + counts[3] == 0 || counts[2] == 0 || counts[4] == 0)
         fail("mode race left a window without requests");
+
+      // A mode write while requests wait inside the block. With no credit returned,
+      // finished lookups hold every walk slot, so the last requests transferred before
+      // req_ready stays low wait in the skid buffer, both of its entries in use, and
+      // leave it only after a write has changed their interface's mode. They were
+      // transferred before the access started, so they keep the old mode; the request
+      // still waiting at the port is transferred after the access ended and sees the
+      // new one. The scoreboard judges each result by the mode of its transfer.
+      begin
+        int  transfers;
+        int  quiet;
+        int  held;
+        bit  stop;
+        stop = 1'b0;
+        credit_release = 0;
+        fork
+          for (int k = 0; !stop; k++)
+            send_request(lookups[FILE_DIRECTED][defaults[k % defaults.size()]], 7, 11'd0, 1'b0);
+          begin
+            transfers = request_transfers;
+            quiet = 0;
+            while (quiet < 100) begin
+              wait_cycles(1);
+              if (request_transfers != transfers) begin
+                transfers = request_transfers;
+                quiet = 0;
+              end else begin
+                quiet++;
+              end
+            end
+            held = outstanding;
+            if (presented != 1)
+              fail($sformatf("%0d requests waiting at the port with every slot held", presented));
+            apb_write(ADDR_MODE + 12'(4 * 7), 32'd2);
+            wait_cycles(20);
+            if (request_transfers != transfers || outstanding != held)
+              fail("a request moved while every slot was held without credits");
+            stop = 1'b1;
+            credit_release = -1;
+          end
+        join
+        drain(5000);
+        $display("apb: %0d lookups held inside the block while ingress 7 changed to mode 2", held);
+        apb_write(ADDR_MODE + 12'(4 * 7), 32'd1);
+      end
     end
 
     // Lookups off and on again in mid-traffic. No request goes in after the
