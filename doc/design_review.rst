@@ -51,7 +51,9 @@ and the requirements, made once the RTL stood.
      - low
      - The mode is read in the cycle after the input register and travels with the request.
        ``apb_pready`` for a mode write is held until the table is written.
-     - ``apb`` (mode writes racing requests of the same interface)
+     - ``apb`` (mode writes racing requests of the same interface, and a mode write while
+       every slot is held without credits and both skid buffer entries wait, whose requests
+       must keep the old mode)
    * - L2
      - With a queue of 8, 5 results waiting in the cluster and 3 credits returned, a core
        reset reloads 8 credits. The block sends 8 results into 3 free entries, and the 5 late

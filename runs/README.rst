@@ -97,6 +97,7 @@ Run  Commit   Slots  Stage         WNS (ps)  TNS (ps)  Hold WNS (ps)  Overflow  
 92   77f308f  8      eco1 sign-off -314.5    -128,000  4.1            -         0    -           eco1_timing.rst
 93   77f308f  8      eco2 sign-off -314.9    -129,400  4.1            -         0    -           eco2.rst
 95   f78284f  8      rtl only      -         -         -              -         -    -           rtl_register_matching.rst
+96   6d22732  8      bench only    -         -         -              -         -    -           mutants.rst
 ===  =======  =====  ============  ========  ========  =============  ========  ===  ==========  ====================
 
 Run 5 was repeated by CI in a fresh clone at commit 1d189df, with the same thread count,

@@ -146,3 +146,48 @@ access either. From a start of zeros the mutant differs at the ports only by one
 of ``ID`` inside the core half, which is done before the slave leaves reset. Only a start from
 random register values (the gate-level runs) can show it, and the bench can't force that
 without reaching inside the design. It stays a listed survivor, within the bar of 26 of 30.
+
+A removed line in the skid buffer
+---------------------------------
+
+With the line ``assign head_from_tail = skid_count == 2'd2;`` removed from ``req_intake``,
+the bench of commit 9e60b20 passes 16 of 16 (``--only design,bench`` on a scratch copy of
+that commit). When the skid buffer pops with two entries, its
+head then loads the request in the input register instead of the tail. With both entries in
+use, ``req_ready`` is low and the input register still holds the request that went into the
+tail, so the two differ only in the mode, which the faulty head reads again from the table at
+the pop. Only a mode write whose access starts after that request's transfer and ends before
+its pop shows the fault at the ports, and the runs in CI never had one.
+
+The ``apb`` run now does (commit 6d22732). With credits withheld, finished lookups hold every
+walk slot; the bench streams default-route keys on ingress 7 (mode 1) until no request has
+been transferred for 100 cycles, writes mode 2, checks that no request moved during the
+access, and then returns the credits. The requests transferred before the access started
+must show mode 1's verdict, and the one still waiting at the port, transferred after the
+access ended, mode 2's. The interface (APB port) states both ends of this rule. The RTL was
+not changed.
+
+Run 96, ``signoff run ... --only lock,design,bench`` at commit 6d22732:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    apb: 14 lookups held inside the block while ingress 7 changed to mode 2
+
+The same command on a scratch copy of that commit with the line removed:
+
+::
+
+    FAIL  bench        15 of 16 items passed
+    fail run/test=apb: BENCH FAIL: tag 137 ingress 7 ipv6 0 modes 0010 src c000020100000000
+    dst 0a01020300000000: got verdict 0 adjacency 0f0f0f, expected verdict 3 adjacency 0f0f0f
+    (test apb, cycle 78282)
+
+The ``apb`` run grows from 79,839 to 80,179 cycles. In run 96 the twelve runs took 27.9 s of
+Verilator wall time together (eight at a time), inside the 40 s allowed; the same sum was
+19.2 s before the change and 25.8 s after it in two earlier runs of this session, so it moves
+with the machine's load.
+
+Coverage and mutants passed with the new check in CI on ``base``, ``eco1`` and ``eco2``
+(``make ci`` at commit 6d22732, 14 of 14 steps, 17 min 21 s on this machine), with draw 15 again
+the only survivor of the default draw.

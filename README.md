@@ -84,6 +84,12 @@ the commit that holds it.
 Closed:
 - RTL of every unit at full size, the reference model and table generator, and the
   self-checking testbench; review findings with their bench checks (`doc/design_review.rst`).
+- Since commit 6d22732 the `apb` run also writes a mode while every walk slot is held without
+  credits and both skid buffer entries wait, and the requests transferred before the access
+  must keep the old mode. It catches the skid buffer's head loading the input register
+  instead of the tail (`runs/mutants.rst`). The bench with it passes 16 of 16 on the RTL in
+  run 96 and in CI on `base`, `eco1` and `eco2`; sign-off runs 87, 92 and 93 ran the bench
+  before it.
 - The reset handshakes of every revision: no port completes a transfer while the logic behind
   it is in reset (bench runs `result_reset` and `apb_read_reset`, which fail on the RTL before
   the mend).
