@@ -111,8 +111,9 @@ Closed:
 - CI (`make ci`: model, bench, coverage and mutants on the RTL of `base`, `eco1` and `eco2`,
   and the flow through global placement with the early sign-off, floorplan, scan shift, Vt mix
   and four-state reset checks). The CI service passed at commit 77b3c0e, with coverage and
-  mutants of `eco1` and `eco2`, in 930 s (15.5 min), and at commit da65940 in 763 s, inside
-  the 20-minute aim.
+  mutants of `eco1` and `eco2`, in 930 s (15.5 min), at commit da65940 in 763 s and at commit
+  9e60b20 in 970 s, inside the 20-minute aim. `make ci` at commit 6d22732 passed on this
+  machine in 17 min 21 s.
 
 Open:
 - `rtl` (`signoff/pending`, a `tool:` row, tried again in runs 87, 92 and 93 with signoff
